@@ -1,0 +1,228 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Ports, registers and visible behaviour of the tracker
+.. ----------------------------------------------------------------------------
+
+==========================================
+Reference-count tracker: interface
+==========================================
+
+1. Ports
+========
+
+Every port is synchronous to the clock named in the table below. Inputs are
+sampled and outputs launched on the rising edge. A transfer on a valid and
+ready pair takes place on an edge at which both are high.
+
+.. table:: Top-level ports of ``refcount_tracker``
+
+   ===================== ===== ===== ======== =========================================
+   Port                  Dir   Width Clock    Description
+   ===================== ===== ===== ======== =========================================
+   core_clk              in    1              Core clock, 1.20 GHz (1.25 GHz in the second stepping)
+   core_rst_n            in    1              Core reset, active low, asserted asynchronously
+   hclk                  in    1              AHB-Lite clock, 400 MHz, asynchronous to core_clk
+   hresetn               in    1              AHB-Lite reset, active low, asserted asynchronously
+   cmdN_valid            in    1     core_clk Command N offered (N = 0, 1)
+   cmdN_ready            out   1     core_clk Command N accepted on this edge if valid
+   cmdN_opcode           in    4     core_clk Operation, section 3
+   cmdN_fingerprint      in    128   core_clk Block fingerprint
+   cmdN_extent           in    36    core_clk Extent, read by insert-or-increment only
+   cmdN_tag              in    12    core_clk Command tag, returned in the response
+   rspN_valid            out   1     core_clk Response N offered
+   rspN_ready            in    1     core_clk Response N taken on this edge if valid
+   rspN_tag              out   12    core_clk Tag of the command answered
+   rspN_status           out   4     core_clk Outcome, section 3
+   rspN_extent           out   36    core_clk Extent of the entry
+   rspN_count            out   20    core_clk Reference count after the command
+   free_valid            out   1     core_clk Free command offered
+   free_ready            in    1     core_clk Free command taken on this edge if valid
+   free_extent           out   36    core_clk Extent whose count reached zero
+   free_tag              out   12    core_clk Tag of the decrement that freed it
+   ahb_hsel              in    1     hclk     AHB-Lite slave select
+   ahb_haddr             in    12    hclk     Byte address
+   ahb_htrans            in    2     hclk     Transfer type
+   ahb_hwrite            in    1     hclk     Write
+   ahb_hsize             in    3     hclk     Transfer size; only 3'b010 (word) is legal
+   ahb_hwdata            in    32    hclk     Write data
+   ahb_hready            in    1     hclk     Previous transfer done on the bus
+   ahb_hreadyout         out   1     hclk     This slave's transfer done
+   ahb_hresp             out   1     hclk     Error response
+   ahb_hrdata            out   32    hclk     Read data
+   scan_en               in    1              Scan shift enable, 0 in functional mode
+   scan_in               in    9              Scan chain inputs (8 core, 1 hclk)
+   scan_out              out   9              Scan chain outputs
+   ===================== ===== ===== ======== =========================================
+
+The command word is 180 bits, the response 72 bits and the free command 48
+bits. The scan chains are stitched after placement, so in the RTL
+``scan_out`` is held at zero.
+
+2. Tags and order
+=================
+
+The fingerprint engine numbers its commands from one pool that serves both
+command ports, and a tag must not be reused while a command with that tag
+is outstanding on either port. A command is outstanding from the edge that
+accepts it until the edge at which its response is taken. Responses carry no
+port number, so the tag alone identifies the command that a response answers.
+
+Responses leave in any order and on either response port. Free commands leave
+in any order relative to responses, including the response of the decrement
+that produced them.
+
+Commands that reach one bank have the outcomes of executing them one at a time
+in the order in which they were accepted. Two commands accepted on the same
+edge are ordered port 0 first. Commands to different banks touch different
+entries, so the outcome of every command equals that of executing all commands
+one at a time in acceptance order.
+
+3. Operations
+=============
+
+The bank of a command is ``fingerprint[127:116] mod BANKS``. The bucket is
+``fingerprint[7:0]``. An entry matches when it is valid and its stored tag
+equals ``fingerprint[127:8]``.
+
+.. table:: Opcodes
+
+   ====== ===================== ==============================================
+   Opcode Operation             Outcome
+   ====== ===================== ==============================================
+   1      lookup                Returns the entry's extent and count. Changes nothing.
+   2      insert-or-increment   Hit: count + 1, keeps the stored extent. Miss: takes the first invalid way (0 to 3) and stores the command's extent with count 1.
+   3      increment             Hit: count + 1. Miss: changes nothing.
+   4      decrement             Hit: count - 1. A count of zero invalidates the entry and queues one free command.
+   other  illegal               Changes nothing.
+   ====== ===================== ==============================================
+
+.. table:: Response status
+
+   ====== ============ ================================================ ========== =========
+   Status Name         Meaning                                          Extent     Count
+   ====== ============ ================================================ ========== =========
+   0      HIT          Entry found; lookup, or count changed by one     stored     after
+   1      INSERTED     Insert-or-increment stored a new entry           command's  1
+   2      MISS         Lookup, increment or decrement found no entry    0          0
+   3      FULL         Insert-or-increment missed and no way is invalid 0          0
+   4      FREED        Decrement brought the count to zero              stored     0
+   5      PINNED       Increment, insert-or-increment or decrement of a saturated entry; nothing changed   stored     1048575
+   6      DATA_ERROR   Uncorrectable or unsafe memory state; nothing changed   0   0
+   7      ILLEGAL      Opcode not 1 to 4; nothing changed               0          0
+   ====== ============ ================================================ ========== =========
+
+Saturation. A count that reaches 2^20 - 1 (1048575) sets the entry's saturate
+bit, and the command that reaches it answers HIT with that count. A saturated
+entry is pinned: later increments, insert-or-increments and decrements answer
+PINNED with count 1048575, and the entry is never freed. A lookup of a
+saturated entry answers HIT with count 1048575.
+
+A decrement of an entry whose count is 1 answers FREED, invalidates the entry
+and queues one free command carrying the stored extent and the decrement's
+tag. Exactly one free command leaves for every FREED response.
+
+4. Memory errors
+================
+
+Each way's tag word holds the 120-bit tag, the valid bit and an even parity
+bit over both. Each way's record is a 64-bit SEC-DED codeword of 57 data bits
+(extent, count, saturate bit).
+
+* Parity is checked on all four ways of the bucket at every access. A hit on
+  a way with good parity is served as usual. A command that would miss, insert
+  or take a free way in a bucket where any way has a parity error answers
+  DATA_ERROR and changes nothing.
+* A single-bit error in the record of the hit way is corrected, the command is
+  served, and the CORRECTED counter counts it. An update writes the corrected
+  record back itself. After a lookup, the bank writes it back with a scrub
+  (an update with no change) when SCRUB is enabled.
+* A double-bit error in the record of the hit way answers DATA_ERROR and
+  changes nothing, and the UNCORRECTABLE counter counts it.
+* Errors in the records of invalid ways or of ways that do not match are
+  neither corrected nor counted.
+* A command answered DATA_ERROR because of tag parity is counted by the
+  TAG_ERRORS counter.
+
+The error counters count one at a time, as the reference model executes the
+commands. One upset is counted once when its fingerprint is not looked up
+again before the scrub writes the record back (about 8 cycles); a lookup in
+that window can count it again.
+
+5. Registers
+============
+
+The AHB-Lite slave accepts 32-bit accesses only. An access with ``ahb_hsize``
+other than 3'b010, with ``ahb_haddr[1:0]`` not zero, or to an address not in
+the table below, completes with the two-cycle ERROR response and changes
+nothing. Every access crosses to the core clock domain, so it takes wait
+states (about 8 hclk cycles). Writes to read-only fields are ignored.
+
+.. table:: Register map
+
+   ======= ============== ==== ========== ====================================================
+   Offset  Name           Kind Reset      Fields
+   ======= ============== ==== ========== ====================================================
+   0x000   ID             RO   0x5206_0100 [31:24] 0x52, [23:16] BANKS, [15:0] version 0x0100
+   0x004   ENABLE         RW   0x0000_0007 [0] command port 0, [1] command port 1, [2] scrub after a corrected lookup
+   0x008   CLEAR          RW   0x0000_0000 write 1 to [0] starts a table clear; [0] reads 1 while a clear runs
+   0x00C   INJECT         RW   0x0000_0000 [0] arm, [1] kind (0 tag, 1 record), [2] double, [6:4] bank, [14:8] bit
+   0x010   CORRECTED      RC   0x0000_0000 corrected single-bit record errors
+   0x014   UNCORRECTABLE  RC   0x0000_0000 commands answered DATA_ERROR for a double-bit record error
+   0x018   TAG_ERRORS     RC   0x0000_0000 commands answered DATA_ERROR for a tag parity error
+   ======= ============== ==== ========== ====================================================
+
+RC counters saturate at 2^32 - 1, and any write clears them. The core-domain
+registers keep their values through a reset of hresetn alone.
+
+ENABLE. A command port whose enable is 0 holds ``cmdN_ready`` low. Commands
+already accepted complete.
+
+CLEAR. A write of 1 holds both ``cmdN_ready`` low, waits until every bank has
+answered every accepted command and passed on its free commands, then writes
+every bucket of every bank invalid, and raises ready again. It takes about 260
+core cycles after the banks drain. Commands accepted before ready fell execute
+before the clear.
+
+INJECT. While ``arm`` is 1, the next write into a macro of the chosen kind in
+the chosen bank stores its word with bit ``bit`` inverted, and also bit
+``bit + 1`` (mod 128) when ``double`` is 1. ``arm`` then returns to 0. A tag
+macro word holds the tag in [119:0], the valid bit in [120] and the parity in
+[121]; bits [127:122] are unused. A record macro word holds the even way's
+codeword in [63:0] and the odd way's in [127:64]; ways 0 and 1 share record
+macro 0, ways 2 and 3 record macro 1. An insert writes the tag macro of its
+way and its record macro. Other updates write the record macro only.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in each clock domain. Its minimum length is 10 ns, four hclk
+periods, long enough for both domains to see it through their synchronizers.
+
+.. table:: Effect of each reset
+
+   ================= =========================================== ===========================================
+   Reset             core_clk domain                             hclk domain
+   ================= =========================================== ===========================================
+   core_rst_n alone  Control state reset; the table is cleared   Register accesses answer ERROR until the
+                     after release (about 300 cycles, ready low) core domain is out of reset; AHB state kept
+   hresetn alone     Keeps running; registers, table, queues     AHB slave reset; an access in the first
+                     and counters unchanged                      cycle after release is held with wait
+                                                                 states and then completed
+   both              As core_rst_n alone                         As both rows above
+   ================= =========================================== ===========================================
+
+From the cycle in which a reset is asserted, ``cmdN_ready``, ``rspN_valid``
+and ``free_valid`` are low (core reset), and the AHB slave starts no transfer
+(hclk reset). Commands, responses and free commands in flight at a core reset
+are lost. The register bridge is held in reset while either domain is, so no
+register access completes across a reset of either side, and an access made
+while the other domain is in reset answers ERROR.
+
+7. Latency and rate
+===================
+
+Without bank contention, a command accepted at edge 0 has its response valid
+from edge 8, so the receiver can take it at edge 8. A bank retires one lookup
+per cycle and one update per two cycles, so the block sustains two commands
+per cycle while commands spread evenly over the banks and at most one count
+reaches zero per cycle.
