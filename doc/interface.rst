@@ -15,9 +15,9 @@ ready pair takes place on an edge at which both are high.
 
 .. table:: Top-level ports of ``refcount_tracker``
 
-   ===================== ===== ===== ======== =========================================
+   ===================== ===== ===== ======== ===========================================================
    Port                  Dir   Width Clock    Description
-   ===================== ===== ===== ======== =========================================
+   ===================== ===== ===== ======== ===========================================================
    core_clk              in    1              Core clock, 1.20 GHz (1.25 GHz in the second stepping)
    core_rst_n            in    1              Core reset, active low, asserted asynchronously
    hclk                  in    1              AHB-Lite clock, 400 MHz, asynchronous to core_clk
@@ -42,20 +42,28 @@ ready pair takes place on an edge at which both are high.
    ahb_haddr             in    12    hclk     Byte address
    ahb_htrans            in    2     hclk     Transfer type
    ahb_hwrite            in    1     hclk     Write
-   ahb_hsize             in    3     hclk     Transfer size; only 3'b010 (word) is legal
+   ahb_hsize             in    3     hclk     Transfer size, only 3'b010 (word) is legal
    ahb_hwdata            in    32    hclk     Write data
    ahb_hready            in    1     hclk     Previous transfer done on the bus
    ahb_hreadyout         out   1     hclk     This slave's transfer done
    ahb_hresp             out   1     hclk     Error response
    ahb_hrdata            out   32    hclk     Read data
    scan_en               in    1              Scan shift enable, 0 in functional mode
-   scan_in               in    9              Scan chain inputs (8 core, 1 hclk)
-   scan_out              out   9              Scan chain outputs
-   ===================== ===== ===== ======== =========================================
+   scan_in               in    9              Scan chain inputs, [7:0] core_clk, [8] hclk
+   scan_out              out   9              Scan chain outputs, [7:0] core_clk, [8] hclk
+   ===================== ===== ===== ======== ===========================================================
 
 The command word is 180 bits, the response 72 bits and the free command 48
 bits. The scan chains are stitched after placement, so in the RTL
 ``scan_out`` is held at zero.
+
+The handshakes follow three rules. Once ``rspN_valid`` or ``free_valid`` is
+high, it stays high and its data stay unchanged until the transfer takes
+place, unless a core reset is asserted. ``cmdN_ready`` does not depend on
+``cmdN_valid`` or on the command offered, and ``rspN_valid`` and
+``free_valid`` do not depend on ``rspN_ready`` or ``free_ready`` in the same
+cycle. The block places no rule on its inputs, so ``cmdN_valid`` may fall
+without a transfer and the ready inputs may change in any cycle.
 
 2. Tags and order
 =================
@@ -65,16 +73,48 @@ command ports, and a tag must not be reused while a command with that tag
 is outstanding on either port. A command is outstanding from the edge that
 accepts it until the edge at which its response is taken. Responses carry no
 port number, so the tag alone identifies the command that a response answers.
+The block does not check this rule.
 
 Responses leave in any order and on either response port. Free commands leave
 in any order relative to responses, including the response of the decrement
-that produced them.
+that produced them, and in any order among themselves. A free command can
+therefore leave after the decrement's response has been taken and its tag
+reused, so ``free_tag`` names the decrement only until that response is taken.
 
 Commands that reach one bank have the outcomes of executing them one at a time
 in the order in which they were accepted. Two commands accepted on the same
 edge are ordered port 0 first. Commands to different banks touch different
 entries, so the outcome of every command equals that of executing all commands
 one at a time in acceptance order.
+
+The table below applies this rule wherever requests meet on one resource, and
+states where the order is free.
+
+.. table:: Outcome where requests meet
+
+   ====================================== =========================================================
+   Requests meeting on                    Outcome
+   ====================================== =========================================================
+   One fingerprint, one edge, both ports  Port 0 executes first, port 1 sees its result
+   One fingerprint, later edges           Each command sees the results of all accepted before it,
+                                          also in the next cycle
+   One bucket, inserts of different       Each takes the first invalid way left by the commands
+   fingerprints                           before it, and answers FULL when none is left
+   One record word (ways 0 and 1, or      No command changes the count, extent or saturate bit of
+   ways 2 and 3)                          another way
+   One bank's queues                      Not visible. Queued and combined commands answer as if
+                                          executed alone in acceptance order
+   Response ports                         Free. Any response may leave on either port, in any order
+   Free port                              Free among free commands and against responses
+   Commands and an ENABLE or CLEAR write  Commands accepted before ``cmdN_ready`` falls execute
+                                          first. The edge at which it falls is set by the crossing
+                                          (section 5)
+   Commands and an armed INJECT           The first macro write of the chosen kind and bank by an
+                                          update or scrub issued after the arm reaches the core
+                                          domain takes the flip. Which command's write that is,
+                                          is free
+   Lookup and its scrub                   Not visible, except in the error counters (section 4)
+   ====================================== =========================================================
 
 3. Operations
 =============
@@ -85,30 +125,46 @@ equals ``fingerprint[127:8]``.
 
 .. table:: Opcodes
 
-   ====== ===================== ==============================================
+   ====== ===================== ==========================================================================
    Opcode Operation             Outcome
-   ====== ===================== ==============================================
+   ====== ===================== ==========================================================================
    1      lookup                Returns the entry's extent and count. Changes nothing.
-   2      insert-or-increment   Hit: count + 1, keeps the stored extent. Miss: takes the first invalid way (0 to 3) and stores the command's extent with count 1.
+   2      insert-or-increment   Hit: count + 1, keeps the stored extent. Miss: takes the first invalid way
+                                (0 to 3) and stores the command's extent with count 1.
    3      increment             Hit: count + 1. Miss: changes nothing.
-   4      decrement             Hit: count - 1. A count of zero invalidates the entry and queues one free command.
+   4      decrement             Hit: count - 1. A count of zero invalidates the entry and queues one free
+                                command.
    other  illegal               Changes nothing.
-   ====== ===================== ==============================================
+   ====== ===================== ==========================================================================
+
+Every command is answered with one of the status codes in the next table.
 
 .. table:: Response status
 
-   ====== ============ ================================================ ========== =========
-   Status Name         Meaning                                          Extent     Count
-   ====== ============ ================================================ ========== =========
-   0      HIT          Entry found; lookup, or count changed by one     stored     after
-   1      INSERTED     Insert-or-increment stored a new entry           command's  1
-   2      MISS         Lookup, increment or decrement found no entry    0          0
-   3      FULL         Insert-or-increment missed and no way is invalid 0          0
-   4      FREED        Decrement brought the count to zero              stored     0
-   5      PINNED       Increment, insert-or-increment or decrement of a saturated entry; nothing changed   stored     1048575
-   6      DATA_ERROR   Uncorrectable or unsafe memory state; nothing changed   0   0
-   7      ILLEGAL      Opcode not 1 to 4; nothing changed               0          0
-   ====== ============ ================================================ ========== =========
+   ====== ============ =================================================================== ========== =========
+   Status Name         Meaning                                                             Extent     Count
+   ====== ============ =================================================================== ========== =========
+   0      HIT          Entry found, lookup or count changed by one                         stored     after
+   1      INSERTED     Insert-or-increment stored a new entry                              command's  1
+   2      MISS         Lookup, increment or decrement found no entry                       0          0
+   3      FULL         Insert-or-increment missed and no way is invalid                    0          0
+   4      FREED        Decrement brought the count to zero                                 stored     0
+   5      PINNED       Increment, insert-or-increment or decrement of a saturated entry,   stored     1048575
+                       nothing changed
+   6      DATA_ERROR   Uncorrectable or unsafe memory state, nothing changed               0          0
+   7      ILLEGAL      Opcode not 1 to 4, nothing changed                                  0          0
+   ====== ============ =================================================================== ========== =========
+
+Where more than one status could apply, the first that applies in this list
+is answered:
+
+1. ILLEGAL, for an opcode other than 1 to 4.
+2. DATA_ERROR, when no way with good parity matches and any way of the
+   bucket has a tag parity error (section 4).
+3. DATA_ERROR, when the matching way's record has an uncorrectable error.
+4. PINNED, for an increment, insert-or-increment or decrement of a
+   saturated entry.
+5. HIT, INSERTED, MISS, FULL or FREED, as in the tables above.
 
 Saturation. A count that reaches 2^20 - 1 (1048575) sets the entry's saturate
 bit, and the command that reaches it answers HIT with that count. A saturated
@@ -142,10 +198,22 @@ bit over both. Each way's record is a 64-bit SEC-DED codeword of 57 data bits
 * A command answered DATA_ERROR because of tag parity is counted by the
   TAG_ERRORS counter.
 
+No command writes a damaged way, so a tag parity error keeps its bucket
+answering DATA_ERROR to misses and inserts, and an uncorrectable record keeps
+its fingerprint answering DATA_ERROR to every command, until a table clear.
+A decrement cannot free such an entry.
+
 The error counters count one at a time, as the reference model executes the
-commands. One upset is counted once when its fingerprint is not looked up
-again before the scrub writes the record back (about 8 cycles); a lookup in
-that window can count it again.
+commands, and each member of a combined group counts as a command. One upset
+is counted once when its fingerprint is not looked up again before the scrub
+writes the record back (about 8 cycles). A lookup in that window can count it
+again, and so can the next access when no scrub was made because the bank
+already had one pending.
+
+Parity detects an odd number of flipped bits in a tag word only. Two flips
+within bits [121:0] of one tag word, as a double injection into a tag macro
+can make, are not detected, and the way then holds a wrong tag or valid bit
+that reads as good.
 
 5. Registers
 ============
@@ -154,42 +222,67 @@ The AHB-Lite slave accepts 32-bit accesses only. An access with ``ahb_hsize``
 other than 3'b010, with ``ahb_haddr[1:0]`` not zero, or to an address not in
 the table below, completes with the two-cycle ERROR response and changes
 nothing. Every access crosses to the core clock domain, so it takes wait
-states (about 8 hclk cycles). Writes to read-only fields are ignored.
+states (about 8 hclk cycles). A write has taken effect in the core domain
+before its transfer completes. Writes to read-only fields are ignored.
+
+The registers are listed in the next table. RO fields are read-only, RW
+fields read back what was written, and RC fields are counters that any write
+clears.
 
 .. table:: Register map
 
-   ======= ============== ==== ========== ====================================================
-   Offset  Name           Kind Reset      Fields
-   ======= ============== ==== ========== ====================================================
+   ======= ============== ==== =========== ===========================================================
+   Offset  Name           Kind Reset       Fields
+   ======= ============== ==== =========== ===========================================================
    0x000   ID             RO   0x5206_0100 [31:24] 0x52, [23:16] BANKS, [15:0] version 0x0100
-   0x004   ENABLE         RW   0x0000_0007 [0] command port 0, [1] command port 1, [2] scrub after a corrected lookup
-   0x008   CLEAR          RW   0x0000_0000 write 1 to [0] starts a table clear; [0] reads 1 while a clear runs
-   0x00C   INJECT         RW   0x0000_0000 [0] arm, [1] kind (0 tag, 1 record), [2] double, [6:4] bank, [14:8] bit
-   0x010   CORRECTED      RC   0x0000_0000 corrected single-bit record errors
-   0x014   UNCORRECTABLE  RC   0x0000_0000 commands answered DATA_ERROR for a double-bit record error
-   0x018   TAG_ERRORS     RC   0x0000_0000 commands answered DATA_ERROR for a tag parity error
-   ======= ============== ==== ========== ====================================================
+   0x004   ENABLE         RW   0x0000_0007 [0] command port 0, [1] command port 1, [2] scrub after a
+                                           corrected lookup
+   0x008   CLEAR          RW   0x0000_0000 Write 1 to [0] to start a table clear. [0] reads 1 while a
+                                           clear runs
+   0x00C   INJECT         RW   0x0000_0000 [0] arm, [1] kind (0 tag, 1 record), [2] double, [6:4] bank,
+                                           [14:8] bit
+   0x010   CORRECTED      RC   0x0000_0000 Corrected single-bit record errors
+   0x014   UNCORRECTABLE  RC   0x0000_0000 Commands answered DATA_ERROR for a double-bit record error
+   0x018   TAG_ERRORS     RC   0x0000_0000 Commands answered DATA_ERROR for a tag parity error
+   ======= ============== ==== =========== ===========================================================
 
 RC counters saturate at 2^32 - 1, and any write clears them. The core-domain
 registers keep their values through a reset of hresetn alone.
 
-ENABLE. A command port whose enable is 0 holds ``cmdN_ready`` low. Commands
-already accepted complete.
+ENABLE. A command port whose enable is 0 holds ``cmdN_ready`` low, from at
+most two core cycles after the write completes. Commands already accepted
+complete.
 
 CLEAR. A write of 1 holds both ``cmdN_ready`` low, waits until every bank has
 answered every accepted command and passed on its free commands, then writes
 every bucket of every bank invalid, and raises ready again. It takes about 260
-core cycles after the banks drain. Commands accepted before ready fell execute
-before the clear.
+core cycles after the banks drain, and not more than 300. Commands accepted
+before ready fell execute before the clear. The drain waits for the response
+and free ports to take what is queued. [0] also reads 1 during the clear that
+follows a core reset. A write of 1 while a clear runs has no further
+effect.
 
 INJECT. While ``arm`` is 1, the next write into a macro of the chosen kind in
 the chosen bank stores its word with bit ``bit`` inverted, and also bit
-``bit + 1`` (mod 128) when ``double`` is 1. ``arm`` then returns to 0. A tag
+``bit + 1`` (mod 128) when ``double`` is 1. ``arm`` then returns to 0. The
+write is the first of that kind made by an update or scrub issued after the
+arm reached the core domain. Every command of that bucket accepted after the
+update reads the damaged word. A tag
 macro word holds the tag in [119:0], the valid bit in [120] and the parity in
-[121]; bits [127:122] are unused. A record macro word holds the even way's
-codeword in [63:0] and the odd way's in [127:64]; ways 0 and 1 share record
-macro 0, ways 2 and 3 record macro 1. An insert writes the tag macro of its
-way and its record macro. Other updates write the record macro only.
+[121], and bits [127:122] are unused. A record macro word holds the even way's
+codeword in [63:0] and the odd way's in [127:64]. Ways 0 and 1 share record
+macro 0, and ways 2 and 3 record macro 1. An insert writes the tag macro of its
+way and its record macro. A decrement that frees an entry also writes both,
+with zero in the way's tag word and codeword. Other updates that hit, also
+those answered PINNED, and scrubs write the record macro only. Updates
+answered MISS, FULL or DATA_ERROR write nothing.
+
+The following cases of INJECT also hold. A write to INJECT while ``arm`` is 1
+replaces the armed fields. The table-clear sweep never takes the flip. A
+bank number of BANKS or more matches no bank, and ``arm`` stays 1. A flip of
+bits [127:122] of a tag word makes no error. A double flip at bit 63 or 127
+lands one bit in each codeword of the record word, which gives two
+single-bit errors.
 
 6. Resets
 =========
@@ -203,9 +296,9 @@ periods, long enough for both domains to see it through their synchronizers.
    ================= =========================================== ===========================================
    Reset             core_clk domain                             hclk domain
    ================= =========================================== ===========================================
-   core_rst_n alone  Control state reset; the table is cleared   Register accesses answer ERROR until the
-                     after release (about 300 cycles, ready low) core domain is out of reset; AHB state kept
-   hresetn alone     Keeps running; registers, table, queues     AHB slave reset; an access in the first
+   core_rst_n alone  Control state reset. The table is cleared   Register accesses answer ERROR until the
+                     after release (about 300 cycles, ready low) core domain is out of reset. AHB state kept
+   hresetn alone     Keeps running. Registers, table, queues     AHB slave reset. An access in the first
                      and counters unchanged                      cycle after release is held with wait
                                                                  states and then completed
    both              As core_rst_n alone                         As both rows above
@@ -213,16 +306,38 @@ periods, long enough for both domains to see it through their synchronizers.
 
 From the cycle in which a reset is asserted, ``cmdN_ready``, ``rspN_valid``
 and ``free_valid`` are low (core reset), and the AHB slave starts no transfer
-(hclk reset). Commands, responses and free commands in flight at a core reset
-are lost. The register bridge is held in reset while either domain is, so no
-register access completes across a reset of either side, and an access made
-while the other domain is in reset answers ERROR.
+(hclk reset). While hresetn is low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. Commands, responses and free commands in flight at a core
+reset are lost. The register bridge is held in reset while either domain is,
+so no register access completes across a reset of either side, and an access
+made while the other domain is in reset answers ERROR. A register write under
+way when either reset is asserted takes effect once or not at all, and no
+access takes place that the master did not make.
+
+After core_rst_n rises, ``cmdN_ready`` stays low for the table clear and
+rises not more than 300 core cycles later. The AHB slave is live from the
+first hclk cycle after hresetn rises. It captures an address phase in that
+cycle and holds it with wait states until it can complete it, or answers
+ERROR if the core domain is in reset.
 
 7. Latency and rate
 ===================
 
 Without bank contention, a command accepted at edge 0 has its response valid
-from edge 8, so the receiver can take it at edge 8. A bank retires one lookup
-per cycle and one update per two cycles, so the block sustains two commands
-per cycle while commands spread evenly over the banks and at most one count
-reaches zero per cycle.
+from edge 8, so the receiver can take it at edge 8. A command meets no
+contention when its bank's queues and pipeline hold no other command and the
+response ports are ready. A bank retires one lookup per cycle and one
+update per two cycles, so the block sustains two commands per cycle while
+commands spread evenly over the banks and at most one count reaches zero per
+cycle.
+
+Three limits apply to uneven traffic. A bank returns about one response a
+cycle at most, so commands aimed at one bank are accepted at about one a
+cycle. Updates of one fingerprint are combined, up to four in one update of
+the record, so a hot fingerprint is not held to one update per two cycles.
+The free port takes one free command a cycle, so a burst of decrements that
+free entries on both ports is accepted at about one command a cycle.
+
+A response or free port held not ready fills the queues behind it, and
+``cmdN_ready`` then falls. No response or free command is lost, and the
+block accepts commands again once the ports take what is queued.

@@ -1,0 +1,218 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    Notes for placing the tracker in the chip
+.. ----------------------------------------------------------------------------
+
+=======================================
+Reference-count tracker: integration
+=======================================
+
+1. Design
+=========
+
+The reference-count tracker is a hard block of the storage-array controller,
+placed once in the chip. It sits between the fingerprint engine, which abuts
+its west edge, and the extent allocator across the die, and it is configured
+over AHB-Lite. It is delivered as a routed ASAP7 layout with a core of about
+345 x 304 um, in two steppings. Its ports and visible behaviour are given in
+*Reference-count tracker: interface*, and its architecture in
+*Reference-count tracker: specification*.
+
+2. Clocks
+=========
+
+The block takes the clocks in the table below. The two functional clocks are
+asynchronous to each other, and the block synchronizes every crossing
+itself.
+
+.. table:: Clocks
+
+   ========== ===================== ============================================
+   Port       Frequency             Source
+   ========== ===================== ============================================
+   core_clk   1.20 GHz, first       Memory subsystem clock, a quarter of the
+              stepping              DDR5-4800 data rate
+   core_clk   1.25 GHz, second      Own clock shared with the block's fabric
+              stepping              neighbours
+   hclk       400 MHz               AHB-Lite fabric clock
+   core_clk,  100 MHz               Tester shift clock, in scan shift only
+   hclk
+   ========== ===================== ============================================
+
+The port budgets of section 4 count from the mean clock arrival at the
+block's port registers. The insertion delay of each clock inside the block
+is given in the Liberty views, and the chip balances the registers that
+face the block against it. Measured: see runs/.
+
+3. Resets
+=========
+
+``core_rst_n`` and ``hresetn`` are active low. They may be asserted at any
+time without regard to the clocks and in either order, and each may be
+released at any time, because the block synchronizes the release in each
+domain. Each reset must stay low for at least 10 ns while both clocks run.
+At power-up, both resets are held until 10 ns after both clocks run.
+
+A reset of one domain alone is allowed. ``hresetn`` alone leaves the command
+path, the table and the registers as they were. ``core_rst_n`` alone loses
+the commands, responses and free commands in flight, and register accesses
+answer ERROR until it is released. The full rules are in the interface,
+section 6.
+
+After ``core_rst_n`` rises, the block clears its table. ``cmdN_ready`` stays
+low for this clear and rises not more than 300 core cycles later. The
+fingerprint engine must not treat the low ready as a fault.
+
+4. Port timing
+==============
+
+The block is closed against the budgets in the next table. Each figure is
+the share of the period that lies outside the block, counted from the mean
+clock arrival at the block's port registers. The minimum input delay is 0
+on every port.
+
+.. table:: Port budgets outside the block
+
+   ============== ======== ======= ========= ========= ========== =========
+   Ports          Clock    Share   1.20 GHz  1.25 GHz  Driver     Load
+   ============== ======== ======= ========= ========= ========== =========
+   ``cmd*``       core_clk 40%     333 ps    320 ps    BUFx2      4 fF
+   ``rsp*``       core_clk 40%     333 ps    320 ps    BUFx2      4 fF
+   ``free_*``     core_clk 55%     458 ps    440 ps    BUFx2      10 fF
+   ``ahb_*``      hclk     50%     1,250 ps  1,250 ps  BUFx2      5 fF
+   ============== ======== ======= ========= ========= ========== =========
+
+Every command, response and free port is registered next to its pins, and
+every handshake output comes from a register or from the reset
+synchronizer. The free port leaves 55% of the period to the wire across the
+die, so the chip must place its repeaters on that route with that budget.
+
+5. Pins
+=======
+
+The pins are placed on the edges given in the next table, and none are on
+the east edge.
+
+.. table:: Pin edges
+
+   ================= ================================================ =======
+   Edge              Ports                                            Pins
+   ================= ================================================ =======
+   West              ``cmd0_*``, ``cmd1_*``, ``rsp0_*``, ``rsp1_*``   512
+   North, middle     ``free_*``                                       50
+   South             ``ahb_*``, ``scan_en``, ``scan_in``,             105
+                     ``scan_out``
+   South, middle     ``core_clk``, ``core_rst_n``, ``hclk``,          4
+                     ``hresetn``
+   ================= ================================================ =======
+
+6. Commands and tags
+====================
+
+The fingerprint engine draws tags for both command ports from one pool. A
+tag must not be reused while a command with that tag is outstanding on
+either port, that is, from the edge that accepts it until the edge at which
+its response is taken. The block does not check this rule. Responses return
+in any order and on either response port. A free command may leave after
+the response of its decrement, so its tag may already have been reused.
+
+Both ports sustain one command a cycle each while the commands spread over
+the banks and at most one count reaches zero per cycle. A response or free
+port held not ready stops command acceptance after a few cycles, and nothing
+is lost.
+
+7. Register programming
+=======================
+
+The registers are at the offsets in the interface, section 5, and every
+access takes about 8 hclk cycles of wait states. No programming is needed
+after reset. ENABLE resets to 0x0000_0007, which enables both command ports
+and the scrub after a corrected lookup.
+
+The usual sequences are given in the next table.
+
+.. table:: Register sequences
+
+   ============================ =================================================
+   Task                         Sequence
+   ============================ =================================================
+   Stop a command port          Clear its ENABLE bit. Commands already accepted
+                                complete.
+   Clear the table              Write 1 to CLEAR, then poll until CLEAR reads 0.
+   Read the error counters      Read CORRECTED, UNCORRECTABLE and TAG_ERRORS,
+                                then write any value to each to clear it.
+   Wait for the block after a   Poll CLEAR until it reads 0. Accesses answer
+   core reset                   ERROR while the core domain is in reset.
+   ============================ =================================================
+
+INJECT is for test only and must stay 0 in operation, because an armed
+injection corrupts the next macro write of its kind.
+
+8. Scan
+=======
+
+The block has 9 scan chains, 8 on ``core_clk`` (``scan_in[7:0]`` to
+``scan_out[7:0]``) and 1 on ``hclk`` (``scan_in[8]`` to ``scan_out[8]``).
+In shift, ``scan_en`` is 1 and both clock ports carry the tester's 100 MHz
+shift clock. The core chains hold about 4,100 flip-flops each, so a pattern
+takes about 41 us to load. Data may be inverted between chain stages. The
+macros are not scanned.
+
+Shifting drives the macro enables from scan data and can write the table,
+so ``core_rst_n`` must be asserted after test. The table clear that follows
+every core reset restores a consistent table. In functional mode
+``scan_en`` must be tied to 0.
+
+9. Power
+========
+
+The block has one supply, ``VDD`` at 0.70 V, and ground ``VSS``. Its grid
+runs on M1, M2 and M5 to M9 and ends in an M8 and M9 mesh, which is fed
+straight from the chip's power bumps over the block, with each rail's bumps
+50 um apart. Signals use M1 to M7.
+
+The block's share of the IR budget is the whole 3% of 0.70 V (21 mV), from
+the feed points on its M9 straps to every cell and macro pin. Any drop
+above M9, in the bumps, the package or the chip's grid, adds to it and must
+be budgeted by the chip. The block draws about 210 mW at 1.20 GHz, with each
+macro taken at 3 mW above its Liberty power. This figure is an estimate that
+rests on the SRAM's typical-only model. Measured: see runs/.
+
+10. Hand-off views
+==================
+
+The views in the next table are built by ``make views`` for each stepping.
+
+.. table:: Hand-off views
+
+   ============== =====================================================
+   View           Contents
+   ============== =====================================================
+   GDS            Routed layout with the SRAM layouts merged
+   LEF            Abstract with pins, obstructions and supply pins
+   Liberty        Timing model at the slow, typical and fast corners
+   Netlist        Routed Verilog netlist with scan chains
+   SPEF           Extracted parasitics of the routed layout
+   SDC            Constraints of the functional and scan-shift modes
+   ============== =====================================================
+
+11. Steppings
+=============
+
+Both steppings are delivered, with the figures in the next table. They share
+the RTL, outline, pins, macro placement and power grid, so one LEF serves
+both.
+
+.. table:: Steppings
+
+   ============== ============= ===================================================
+   Stepping       core_clk      Layout
+   ============== ============= ===================================================
+   First          1.20 GHz      Base routed database
+   Second         1.25 GHz      Base database changed by ECO rounds that resize,
+                                swap Vt, buffer and move cells, touching at most 3%
+                                of the instances, each proved equal to the RTL
+   ============== ============= ===================================================
+
+Each ECO round is a script on the routed base, delivered with a note of what
+it changed. The second stepping's timing views differ from the first, and
+the chip must be timed with the views of the stepping it is built for.
