@@ -1,0 +1,145 @@
+// ----------------------------------------------------------------------------
+// free_egress.sv    Bank free-command buffers and free port pick
+// ----------------------------------------------------------------------------
+
+module free_egress
+  import refcount_pkg::*;
+#(
+  parameter int BANKS = 6
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             sync_reset_n,
+  input  logic             scan_en,
+
+  // From the banks
+  input  logic [BANKS-1:0] bank_valid,
+  input  free_t            bank_word [BANKS],
+  output logic [BANKS-1:0] bank_credit,
+
+  // Free-command port
+  output logic             free_valid,
+  input  logic             free_ready,
+  output free_t            free_word,
+
+  output logic             idle
+);
+
+  free_t            entries [BANKS][2];
+  logic [BANKS-1:0] write_pointer;
+  logic [BANKS-1:0] read_pointer;
+  logic [1:0]       fill      [BANKS];
+  logic [1:0]       fill_next [BANKS];
+
+  logic [BANKS-1:0] nonempty;
+  logic [BANKS-1:0] priority_mask;
+  logic [BANKS-1:0] upper;
+  logic [BANKS-1:0] grant;
+  logic [BANKS-1:0] pop;
+  free_t            pick_word;
+  logic             valid_q;
+  logic             slot_free;
+  logic             take;
+  logic             port_clk;
+
+  // Buffer write, each entry behind its own clock gate
+  for (genvar b = 0; b < BANKS; b++) begin : gen_buffer
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      logic  entry_clk;
+      free_t entry_q;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (bank_valid[b] & (write_pointer[b] == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= bank_word[b];
+      end
+
+      assign entries[b][e] = entry_q;
+    end
+  end
+
+  // Round-robin pick of one bank
+  assign upper = nonempty & priority_mask;
+  assign grant = |upper ? (upper & (~upper + BANKS'(1))) : (nonempty & (~nonempty + BANKS'(1)));
+
+  always_comb begin
+    pick_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pick_word = pick_word | (entries[b][read_pointer[b]] & {$bits(free_t){grant[b]}});
+    end
+  end
+
+  assign slot_free = ~valid_q | free_ready;
+  assign take      = slot_free & (|nonempty);
+  assign pop       = grant & {BANKS{take}};
+
+  // Buffer pointers and credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      bank_credit   <= '0;
+    end else begin
+      write_pointer <= write_pointer ^ bank_valid;
+      read_pointer  <= read_pointer ^ pop;
+      bank_credit   <= pop;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_next[b] = fill[b] + 2'(bank_valid[b]) - 2'(pop[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        fill[b]     <= 2'd0;
+        nonempty[b] <= 1'b0;
+      end else begin
+        fill[b]     <= fill_next[b];
+        nonempty[b] <= fill_next[b] != 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_mask <= '1;
+    end else if (take) begin
+      priority_mask <= ~((grant << 1) - BANKS'(1));
+    end
+  end
+
+  // Free port register, next to the pins. The valid bit is cleared by the
+  // synchronizer output, so it falls in the cycle the reset is asserted.
+  always_ff @(posedge clk or negedge sync_reset_n) begin
+    if (!sync_reset_n) begin
+      valid_q <= 1'b0;
+    end else if (slot_free) begin
+      valid_q <= |nonempty;
+    end
+  end
+
+  clock_gate u_port_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    free_word <= pick_word;
+  end
+
+  assign free_valid = valid_q;
+
+  assign idle = ~(|nonempty) & ~valid_q;
+
+endmodule
