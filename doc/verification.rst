@@ -1,0 +1,385 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst    Testbench, reference model and runs of the tracker
+.. ----------------------------------------------------------------------------
+
+=======================================
+Reference-count tracker: verification
+=======================================
+
+1. Testbench
+============
+
+The testbench ``refcount_tracker_tb`` checks the tracker at its ports and
+registers against a transaction-level reference model. It is written from
+*Reference-count tracker: interface* alone and never looks inside the
+design, which stands once, as ``dut``, with ``BANKS`` at its default. The
+bank count is read from the ID register at the start of every run, so the
+model follows the design.
+
+The bench is built from the files in the table below.
+
+.. table:: Testbench files
+
+   ============================ ================================================
+   File                         Contents
+   ============================ ================================================
+   ``tb/refcount_model.sv``     Reference model (package ``refcount_model_pkg``)
+   ``tb/refcount_scoreboard.sv`` Scoreboard and tag pool (package
+                                ``refcount_scoreboard_pkg``)
+   ``tb/ahb_master.sv``         AHB-Lite master with pipelined transfers
+   ``tb/refcount_tracker_tb.sv`` Clocks, resets, port drivers, monitors, runs
+   ``tb/run.sh``                Build with Verilator and run every run
+   ============================ ================================================
+
+1.1 Reference model
+-------------------
+
+The model executes one command at a time, in acceptance order, with port 0
+ahead of port 1 on a shared edge. It holds every bank as 256 buckets of four
+ways. Each way keeps its tag word as stored (120-bit tag, valid bit and
+parity bit) and its record (extent, count, saturate bit), so the full bucket,
+the first invalid way and the silent effect of a double tag flip follow
+exactly.
+
+A record also keeps the mask of codeword bits that an injection has
+inverted. A read of the hit way sees no error, a correctable one or an
+uncorrectable one from the number of bits in the mask. A write of a record
+word gives the written way a fresh codeword and leaves the other way of the
+word as it was, errors included. An armed injection is applied to the next
+write of its kind in its bank, with the bit numbering of the interface,
+section 5.
+
+The model writes the macros as the specification's table of macro writes
+lists them. An insert writes its tag word and record word, an update that
+changes a count writes its record word, a freeing decrement writes its tag
+word and codeword as zero, and a lookup that corrects an error writes its
+record word back while the scrub enable is set. A command answered PINNED,
+MISS, FULL, DATA_ERROR or ILLEGAL writes nothing. The three error counters
+are counted as the commands execute, and they saturate at 2^32 - 1.
+
+1.2 Scoreboard
+--------------
+
+The scoreboard executes each command in the model at the edge that accepts
+it and keeps the expected response under the command's tag. A response is
+matched by its tag and must agree in status, extent and count. A response
+whose tag is not outstanding is an error. Every FREED outcome owes one free
+command with the stored extent and the decrement's tag, which must leave
+exactly once. At the end of a run nothing may be outstanding, and the bench
+then waits 64 more cycles for any extra response or free command.
+
+Tags are drawn from one pool for both ports. A tag is reused only after its
+response and any free command it owes have been taken, which is stricter
+than the interface needs. The random run with seed 1 uses a pool of 24 tags,
+so that tags return quickly.
+
+1.3 Drivers and monitors
+------------------------
+
+Inputs of the core domain are driven at the falling edge of ``core_clk``,
+and outputs are sampled 50 ps later. A transfer is counted at the following
+rising edge when valid and ready were both high. Idle command ports carry
+random data with valid low. A command port keeps its command until it is
+accepted.
+
+A core reset that is asserted between the sample and the rising edge
+cancels the transfers of that edge. Every reset assertion is followed by a
+check, 50 ps later, that ``cmdN_ready``, ``rspN_valid`` and ``free_valid``
+are low, and the monitor checks them again at every cycle of the reset.
+
+Registers are read and written through an AHB-Lite master on ``hclk``, which
+overlaps an address phase with the previous data phase. It checks the
+two-cycle ERROR response, reports an access held for more than 400 cycles,
+and abandons its transfer when ``hresetn`` is asserted. The slave must show
+``ahb_hreadyout`` high and ``ahb_hresp`` low while ``hresetn`` is asserted.
+Every read is compared with the register value that the bench expects. The
+error counters are compared only when no command is in flight, because they
+change as commands execute.
+
+1.4 Clocks and verdict
+----------------------
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.8333 ns in every
+run) and ``hclk`` at 2.5 ns, with a phase offset of 0.31 ns. Both resets are
+asserted 1 ns into the run for 20 ns, so no output is judged before a reset
+has acted.
+
+A run ends with ``BENCH PASS`` only when the scoreboard, the register
+checks and the AHB master have found no error. Otherwise it prints each
+error as a ``BENCH ERROR`` line and ends with ``BENCH FAIL``. A watchdog
+stops a run that passes its cycle limit, in which a command or free command
+has waited more than 4,000 cycles (6,000 in the backpressure run), or that
+has found 25 errors.
+
+2. Runs
+=======
+
+The runs are selected with ``+test=NAME`` and ``+seed=N``. Every run starts
+with both resets and the table clear that follows them. The runs and what
+they cover are listed in the table below.
+
+.. table:: Runs
+
+   ======================== ================================================= ==============
+   Run                      Drives and checks                                 Covers
+   ======================== ================================================= ==============
+   ``+test=workload``       Both ports valid in every cycle for 21,000 cycles Rate, power
+                            with updates to 3,072 fingerprints spread over    activity
+                            all banks; rate over the last 20,000
+   ``+test=latency``        Single commands of every opcode on each port and  R9
+                            bank, and pairs to different banks on one edge
+   ``+test=hazards``        Pairs on one fingerprint and on one bucket at     R5, R6,
+                            distances 0 to 5, combining groups, free credit   model cases
+                            stalls, a hot fingerprint beside a neighbour
+   ``+test=hotspot``        30% of commands increment one fingerprint         R6
+   ``+test=errors``         Tag and record injections followed by every       R3, R7
+                            opcode on the damaged and nearby fingerprints
+   ``+test=backpressure``   Response and free ports held low under bursts,    R4, R13
+                            and a decrement storm to zero on both ports
+   ``+test=clear``          Table clear written in mid-traffic, then a        R8
+                            lookup of every fingerprint sent
+   ``+test=registers``      Every register, illegal accesses, enables,        Register map
+                            clear-on-write counters, pipelined transfers
+   ``+test=resets``         Each reset alone and both, in mid-traffic and in  R1, R2
+                            every cycle of a register transfer, at 10 ns
+   ``+test=random +seed=1`` Random traffic of all opcodes, illegal ones       All
+   ``+test=random +seed=2`` included, random backpressure and register
+                            accesses, one table clear
+   ``+test=saturation``     About 2^20 increments of one fingerprint, then    Saturation
+                            PINNED on every opcode
+   ======================== ================================================= ==============
+
+2.1 Workload
+------------
+
+Both command ports are valid in every cycle with insert-or-increments (45%),
+increments (30%) and decrements (25%) of uniformly chosen fingerprints from a
+set of 3,072. The set holds at most three fingerprints in any bucket of any
+bank, so a bucket never fills. Response and free ports are always ready.
+The run measures the commands accepted over the last 20,000 of 21,000
+cycles and prints ``FIGURE commands_per_kcycle N``. The specification's
+limit is at least 1,950. It also checks that fewer than one count reached
+zero per cycle. The run's activity is used for the power figures.
+
+2.2 Latency
+-----------
+
+Commands are sent alone, 24 cycles apart, so that none meets another in its
+bank. Every opcode and outcome is sent on each port to each bank: insert,
+lookup, increment, decrement to HIT, FREED and MISS, and an illegal opcode.
+Then two inserts to different banks are sent on one edge for every ordered
+pair of banks. The latency of a command counts from the edge that accepts it
+to the first edge at which its response is valid, with the response ports
+always ready. Only this run prints ``FIGURE idle_latency_cycles N``, the
+longest latency seen. The interface gives 8 cycles and the limit is 9.
+
+2.3 Hazards
+-----------
+
+Each pair case sets up a bucket with spaced commands, waits until it is
+quiet, and then sends two commands at a distance of 0 to 5 cycles, either
+on one port or on port 0 and then port 1 (distance 0 means one edge). The
+twelve opcode pairs are increment, decrement, insert and lookup mixed, on
+one fingerprint and on two fingerprints of one bucket, from counts that
+make the second command free, re-insert or meet a full bucket. This gives
+264 cases.
+
+Further cases cover:
+
+* The two cases of review finding R5. A decrement of F (count 1) waits for
+  free credit behind eight decrements to zero while ``free_ready`` is low,
+  and an increment of F follows on port 1 on the same edge and 1 and 2
+  cycles later. The increment must answer MISS.
+* A fingerprint incremented on both ports in every cycle for 160 cycles,
+  while a neighbour in its bucket is incremented and later decremented. The
+  neighbour must be answered within 100 cycles.
+* Groups of 2 to 6 increments, insert-or-increments and decrements of F
+  sent behind an increment of G in the same bucket, which the design
+  combines. Decrement groups start at counts of 2 to 5, so the entry is
+  freed at every member position and the members after it answer MISS. A
+  mixed sequence of increment, lookup, decrement, increment and insert of F
+  follows each group.
+* Groups of four behind G while both response ports are held low, so that
+  the group must collect its egress credits.
+* Insert-or-increments of F into a full bucket behind an update of another
+  fingerprint.
+* A decrement that frees F, followed at distances 0 to 5 by an insert of G
+  into the freed way and then a re-insert of F.
+* The all-zero and all-ones fingerprints.
+
+2.4 Hotspot
+-----------
+
+A fingerprint is inserted, and then 30% of both ports' commands increment
+it while the rest are updates of 2,048 other fingerprints, with both ports
+valid in every cycle. The run prints the sustained rate over 8,000 cycles
+as a plain line. It has no locked limit. The specification expects the hot
+bank to be offered 0.83 commands a cycle, below its limit of about one.
+
+2.5 Errors
+----------
+
+Each case uses a fresh bucket. An injection is armed through INJECT while
+the design is quiet, its arm bit is read back, the command that writes the
+macro is sent, and INJECT is read again to see the arm bit cleared. The
+error counters are read after every case.
+
+* Tag word, single flips at bits 0, 37, 119 (tag), 120 (valid), 121
+  (parity), 125 (unused) and 127, and double flips starting at each of
+  those and at 50. The damaged fingerprint F is then looked up,
+  inserted, incremented and decremented twice each, a neighbour G that sits
+  in another way is looked up and incremented, an absent fingerprint of the
+  bucket gets every opcode, and F is sent back to back on both ports. A
+  single flip must give DATA_ERROR for F and the absent fingerprint and
+  leave G served. A double flip inside the tag or over the valid and parity
+  bits is invisible to parity and is checked as the model plays it out.
+* Record word, single and double flips at bits 5, 40, 63, 70, 100 and 127,
+  in the half of F's way and in its partner's, with the partner way valid
+  or invalid. Only errors in the hit way may be corrected or counted.
+* One single-bit error looked up eight times, 30 cycles apart, counts once
+  because the scrub writes it back (R7). A second one is followed by twelve
+  increments on both ports in six cycles, which count it once.
+* With the scrub enable cleared, every lookup counts the error again until
+  an increment writes the record back.
+* A double-bit error answered DATA_ERROR by eight back-to-back increments
+  on both ports, by a group of three increments behind G, and by every
+  opcode, each counted as uncorrectable.
+* A table clear, after which the counters are unchanged and the damaged
+  fingerprint misses.
+
+2.6 Backpressure
+----------------
+
+Ninety-six entries with count 1 are decremented with ``free_ready`` low for
+600 cycles. Lookups are sent with both ``rspN_ready`` low for 600 cycles,
+and then with one response port held. Six rounds of decrements to zero mixed
+with lookups run under random ready on all three output ports, at 20% to
+95%. Every response and free command must arrive once the ports are
+released (R4).
+
+The decrement storm inserts 1,600 entries with count 1 and decrements all of
+them on both ports, with every output ready. The free port takes one free
+command a cycle, so the rate is bounded by one command a cycle (R13). The
+run prints the storm's rate and checks that exactly 1,600 free commands
+left.
+
+2.7 Clear
+---------
+
+Update traffic to 1,500 fingerprints runs for 1,200 cycles, and CLEAR is
+then written while it goes on. CLEAR must read 1 right after the write and
+0 within 4,000 cycles. The model applies the clear before the first command
+accepted after the write has completed, and that command must come at least
+240 cycles after it, the length of the sweep. Commands accepted before
+ready fell are checked against the table before the clear. Every
+fingerprint of the set is then looked up, and all must answer MISS except
+those inserted again after the clear (R8). The run does this twice.
+
+2.8 Registers
+-------------
+
+Every register is read at its reset value. Writes of all ones and of
+patterns to ID, ENABLE, INJECT and CLEAR check the read-only and unused
+bits, which must read 0. For each setting of the two port enables, 80
+commands are queued, the enables are written, and no command may be
+accepted by a disabled port from three cycles after the write has completed.
+Commands accepted before still complete. A tag error, a corrected error and
+an uncorrectable error are made, the counters are read twice, and each is
+cleared by a write of any value. INJECT armed and then written with its arm
+bit cleared must not inject. Sizes other than a word, byte addresses 1 to 3
+of a word, and unmapped addresses (0x01C, 0x020, 0x104, 0x800, 0xFFC) must
+answer ERROR and change nothing. A pipelined sequence writes and reads
+ENABLE back to back, reads an unmapped address between good accesses, and
+writes ENABLE with a halfword size.
+
+2.9 Resets
+----------
+
+Every reset pulse is 10 ns, the interface's minimum, unless stated.
+
+* Core reset alone at four phases of a cycle in mid-traffic, with the
+  response and free ports ready or not. Commands stay valid from the first
+  cycle after release, and ready must not rise within 256 cycles, the
+  sweep. Lookups then find only what was inserted after the reset, and
+  ENABLE and the counters read their reset values.
+* Core reset held for 8 cycles while ID is read, which must answer ERROR.
+* ``hresetn`` alone in mid-traffic, three times, while a read is under way.
+  Command traffic must go on, ENABLE and INJECT keep the values written
+  before, and a read in the first ``hclk`` cycle after release must complete
+  without ERROR.
+* Each reset alone and both together, started at every ``hclk`` cycle of a
+  write of INJECT (every core cycle for the core reset) (R1). No write may
+  complete more than one ``hclk`` period after a reset was asserted in its
+  transfer. A read in the first cycle after release is repeated until it
+  completes. INJECT must then read 0 after a core reset, the old or the new
+  value after ``hresetn`` alone, and a following write must read back
+  exactly, also 20 ``hclk`` cycles later.
+* Both resets together in mid-traffic, with a read of ENABLE at once. It may
+  answer ERROR while the core domain is in reset, and must read 7
+  otherwise.
+* Staggered resets, the core first and ``hclk`` released first, and the
+  reverse.
+
+A random start state comes from the simulator. The netlist runs of sign-off
+start from random and all-ones memories and flip-flops. A Verilator run of
+the RTL starts from zeros unless it is built with ``--x-initial unique``.
+
+2.10 Random
+-----------
+
+Eight phases of 900 cycles each set a new valid rate (40% to 100%), new
+ready rates on both response ports (30% to 100%, or held low) and on the
+free port (20% to 100%, or held low). Commands are lookups (25%),
+insert-or-increments (30%), increments (15%), decrements (25%) and illegal
+opcodes (5%, from 0 and 5 to 15), on 60 fingerprints crowded into ten
+buckets, 200 spread fingerprints, and the all-zero and all-ones
+fingerprints. Register accesses run alongside: port and scrub enables,
+INJECT without its arm bit, illegal accesses and reads of every register.
+A table clear is written after the fifth phase. Every fingerprint is looked
+up at the end.
+
+2.11 Saturation
+---------------
+
+A fingerprint is incremented on both ports in every cycle until its count
+reaches 2^20 - 1, and 100 cycles more, so that combined groups cross the
+limit. Every opcode must then answer PINNED (a lookup answers HIT) with count
+1,048,575, and a neighbour in the bucket is decremented and freed. Finally a
+single-bit error is injected into the pinned record through a write of its
+partner way. A PINNED increment writes nothing, so the lookup that follows
+must count the error again.
+
+3. Results
+==========
+
+The results on the RTL, with the Verilator build of ``tb/run.sh``, are given
+in the table below.
+
+.. table:: Results on the RTL
+
+   ======================== ====== ======= ==================================================
+   Run                      Result Seconds Figures and notes
+   ======================== ====== ======= ==================================================
+   ======================== ====== ======= ==================================================
+
+4. Limits of the testbench
+==========================
+
+The following points are not checked, or are checked only in part.
+
+* The saturation run takes about 1,050,000 cycles and 33 seconds, more than
+  the whole budget of the other runs. It is therefore run only by
+  ``tb/run.sh`` and is not in the sign-off list of runs. No run of the
+  sign-off list reaches a saturated count.
+* The counters' saturation at 2^32 - 1 is not reached.
+* A lookup of a corrected fingerprint inside the scrub window of about 8
+  cycles may count the error again (the interface, section 4). Injection
+  cases keep accesses to a damaged fingerprint 30 cycles apart, and the
+  random runs make no injections.
+* A triple-bit record error is not injected, because SEC-DED does not
+  define its outcome.
+* A command answered DATA_ERROR while two ways match one fingerprint is not
+  made, because the interface leaves it open.
+* Response and free ports are not required to hold a withdrawn offer, since
+  the interface does not require valid to stay high until ready.
+* Scan shift is not simulated here.

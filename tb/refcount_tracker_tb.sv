@@ -1,0 +1,1910 @@
+// ----------------------------------------------------------------------------
+// refcount_tracker_tb.sv    Self-checking testbench of the tracker
+// ----------------------------------------------------------------------------
+
+module refcount_tracker_tb;
+
+  import refcount_pkg::*;
+  import refcount_model_pkg::*;
+  import refcount_scoreboard_pkg::*;
+
+  localparam real SAMPLE_NS      = 0.05;
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real RESET_NS       = 10.0;
+  localparam int  ERROR_LIMIT    = 25;
+
+  // Register map
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_ENABLE        = 12'h004;
+  localparam logic [11:0] REG_CLEAR         = 12'h008;
+  localparam logic [11:0] REG_INJECT        = 12'h00C;
+  localparam logic [11:0] REG_CORRECTED     = 12'h010;
+  localparam logic [11:0] REG_UNCORRECTABLE = 12'h014;
+  localparam logic [11:0] REG_TAG_ERRORS    = 12'h018;
+
+  localparam logic [31:0] INJECT_FIELDS = 32'h0000_7F76;
+  localparam logic [2:0]  SIZE_WORD     = 3'b010;
+
+  localparam int AHB_OKAY    = 0;
+  localparam int AHB_ERROR   = 1;
+  localparam int AHB_ABORTED = 2;
+
+  // Traffic kinds of the stream generator
+  localparam int STREAM_OFF        = 0;
+  localparam int STREAM_WORKLOAD   = 1;
+  localparam int STREAM_HOTSPOT    = 2;
+  localparam int STREAM_SATURATION = 3;
+  localparam int STREAM_RANDOM     = 4;
+  localparam int STREAM_LOOKUP     = 5;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  real  core_period_ns = 0.8333;
+  logic core_clk       = 1'b0;
+  logic hclk           = 1'b0;
+  logic core_rst_n     = 1'b1;
+  logic hresetn        = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.8333;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  logic                        cmd0_valid = 1'b0;
+  logic                        cmd0_ready;
+  logic [3:0]                  cmd0_opcode = '0;
+  logic [FINGERPRINT_BITS-1:0] cmd0_fingerprint = '0;
+  logic [EXTENT_BITS-1:0]      cmd0_extent = '0;
+  logic [TAG_BITS-1:0]         cmd0_tag = '0;
+  logic                        cmd1_valid = 1'b0;
+  logic                        cmd1_ready;
+  logic [3:0]                  cmd1_opcode = '0;
+  logic [FINGERPRINT_BITS-1:0] cmd1_fingerprint = '0;
+  logic [EXTENT_BITS-1:0]      cmd1_extent = '0;
+  logic [TAG_BITS-1:0]         cmd1_tag = '0;
+  logic                        rsp0_valid;
+  logic                        rsp0_ready = 1'b1;
+  logic [TAG_BITS-1:0]         rsp0_tag;
+  logic [3:0]                  rsp0_status;
+  logic [EXTENT_BITS-1:0]      rsp0_extent;
+  logic [COUNT_BITS-1:0]       rsp0_count;
+  logic                        rsp1_valid;
+  logic                        rsp1_ready = 1'b1;
+  logic [TAG_BITS-1:0]         rsp1_tag;
+  logic [3:0]                  rsp1_status;
+  logic [EXTENT_BITS-1:0]      rsp1_extent;
+  logic [COUNT_BITS-1:0]       rsp1_count;
+  logic                        free_valid;
+  logic                        free_ready = 1'b1;
+  logic [EXTENT_BITS-1:0]      free_extent;
+  logic [TAG_BITS-1:0]         free_tag;
+  logic                        ahb_hsel;
+  logic [11:0]                 ahb_haddr;
+  logic [1:0]                  ahb_htrans;
+  logic                        ahb_hwrite;
+  logic [2:0]                  ahb_hsize;
+  logic [31:0]                 ahb_hwdata;
+  logic                        ahb_hready;
+  logic                        ahb_hreadyout;
+  logic                        ahb_hresp;
+  logic [31:0]                 ahb_hrdata;
+  logic                        scan_en = 1'b0;
+  logic [8:0]                  scan_in = '0;
+  logic [8:0]                  scan_out;
+
+  refcount_tracker dut (.*);
+
+  ahb_master #(
+    .SAMPLE_NS (SAMPLE_NS)
+  ) u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  refcount_model      model = new(6);
+  refcount_scoreboard board = new(model, 1 << TAG_BITS);
+
+  string  test_name = "workload";
+  int     seed = 1;
+  int     banks = 6;
+  int     tag_pool_size = 1 << TAG_BITS;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  longint age_limit = 4000;
+  bit     monitor_on = 1'b0;
+  int     core_reset_epoch = 0;
+  int     sampled_epoch = 0;
+  int     local_errors = 0;
+
+  // Pseudo-random source, independent of the simulator's own
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic void fail(string text);
+    local_errors++;
+    $display("BENCH ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return local_errors + board.errors + u_ahb.protocol_errors;
+  endfunction
+
+  // ==========================================================================
+  // Command ports
+  // ==========================================================================
+
+  typedef struct packed {
+    logic     valid;
+    command_t word;
+  } slot_t;
+
+  slot_t    port_queue [2][$];
+  bit       presenting [2];
+  bit       accepted_last [2];
+  command_t presented [2];
+  int       stream_mode = STREAM_OFF;
+  int       stream_valid_percent = 100;
+  int       rsp_ready_percent [2];
+  int       free_ready_percent = 100;
+  longint   accepted_on_port [2];
+  longint   last_accept_cycle = 0;
+
+  // Sampled just after the falling edge, for the next rising edge
+  logic      sampled_ready [2];
+  logic      sampled_rsp_valid [2];
+  response_t sampled_rsp [2];
+  logic      sampled_free_valid;
+  free_t     sampled_free;
+
+  // Register state seen by the bench
+  logic [31:0] enable_value = 32'h7;
+  logic [31:0] inject_fields = '0;
+  bit          enable_write_busy = 1'b0;
+  longint      enable_written_at = 0;
+  bit          clear_pending = 1'b0;
+  longint      clear_written_at = 0;
+  int          clears_applied = 0;
+
+  initial begin
+    rsp_ready_percent[0] = 100;
+    rsp_ready_percent[1] = 100;
+    presenting[0] = 0;
+    presenting[1] = 0;
+    accepted_last[0] = 0;
+    accepted_last[1] = 0;
+    accepted_on_port[0] = 0;
+    accepted_on_port[1] = 0;
+  end
+
+  function automatic void drive_port(int port, logic valid, command_t word);
+    if (port == 0) begin
+      cmd0_valid       = valid;
+      cmd0_opcode      = word.opcode;
+      cmd0_fingerprint = word.fingerprint;
+      cmd0_extent      = word.extent;
+      cmd0_tag         = word.tag;
+    end else begin
+      cmd1_valid       = valid;
+      cmd1_opcode      = word.opcode;
+      cmd1_fingerprint = word.fingerprint;
+      cmd1_extent      = word.extent;
+      cmd1_tag         = word.tag;
+    end
+  endfunction
+
+  function automatic command_t noise_word();
+    command_t word;
+    word = {random32(), random32(), random32(), random32(), random32(), random32()};
+    return word;
+  endfunction
+
+  // Idle ports carry noise, so that a design reading them without valid fails
+  function automatic void drive_core_inputs();
+    slot_t slot;
+    int    tag;
+    for (int p = 0; p < 2; p++) begin
+      if (!(presenting[p] && !accepted_last[p])) begin
+        presenting[p] = 0;
+        if (port_queue[p].size() == 0 && stream_mode != STREAM_OFF)
+          port_queue[p].push_back(stream_slot(p));
+        if (port_queue[p].size() > 0) begin
+          slot = port_queue[p][0];
+          if (!slot.valid) begin
+            void'(port_queue[p].pop_front());
+          end else begin
+            tag = board.take_tag();
+            if (tag >= 0) begin
+              void'(port_queue[p].pop_front());
+              presented[p]     = slot.word;
+              presented[p].tag = tag[TAG_BITS-1:0];
+              presenting[p]    = 1;
+            end
+          end
+        end
+      end
+      accepted_last[p] = 0;
+      drive_port(p, presenting[p], presenting[p] ? presented[p] : noise_word());
+    end
+    rsp0_ready = chance(rsp_ready_percent[0]);
+    rsp1_ready = chance(rsp_ready_percent[1]);
+    free_ready = chance(free_ready_percent);
+  endfunction
+
+  function automatic void sample_core_outputs();
+    sampled_ready[0]     = cmd0_ready;
+    sampled_ready[1]     = cmd1_ready;
+    sampled_rsp_valid[0] = rsp0_valid;
+    sampled_rsp_valid[1] = rsp1_valid;
+    sampled_rsp[0]       = {rsp0_tag, rsp0_status, rsp0_extent, rsp0_count};
+    sampled_rsp[1]       = {rsp1_tag, rsp1_status, rsp1_extent, rsp1_count};
+    sampled_free_valid   = free_valid;
+    sampled_free         = {free_extent, free_tag};
+    sampled_epoch        = core_reset_epoch;
+    if (monitor_on && !core_rst_n && (cmd0_ready || cmd1_ready || rsp0_valid || rsp1_valid || free_valid))
+      fail("a handshake output is high while core_rst_n is asserted");
+  endfunction
+
+  function automatic void commit_core_edge();
+    bit rsp_ready_now [2];
+    if (!monitor_on || !core_rst_n || sampled_epoch != core_reset_epoch)
+      return;
+    rsp_ready_now[0] = rsp0_ready;
+    rsp_ready_now[1] = rsp1_ready;
+
+    // Acceptance, port 0 first
+    for (int p = 0; p < 2; p++) begin
+      if (presenting[p] && sampled_ready[p]) begin
+        if (!enable_write_busy && !enable_value[p] && cycle - enable_written_at > 3)
+          fail($sformatf("port %0d accepted a command while its enable is 0", p));
+        if (clear_pending) begin
+          if (cycle - clear_written_at < 240)
+            fail($sformatf("command accepted %0d cycles after the clear was written", cycle - clear_written_at));
+          model.clear();
+          clear_pending = 0;
+          clears_applied++;
+        end
+        board.accept(p, presented[p], cycle);
+        accepted_last[p] = 1;
+        accepted_on_port[p]++;
+        last_accept_cycle = cycle;
+      end
+    end
+
+    // Responses and free commands
+    for (int p = 0; p < 2; p++)
+      if (sampled_rsp_valid[p] && rsp_ready_now[p])
+        board.response(p, sampled_rsp[p], cycle);
+    if (sampled_free_valid && free_ready)
+      board.free_taken(sampled_free, cycle);
+  endfunction
+
+  initial begin : core_side
+    forever begin
+      @(negedge core_clk);
+      drive_core_inputs();
+      #(SAMPLE_NS);
+      sample_core_outputs();
+      @(posedge core_clk);
+      cycle++;
+      commit_core_edge();
+    end
+  end
+
+  // AHB slave idle during its reset
+  initial begin : ahb_reset_check
+    forever begin
+      @(negedge hclk);
+      #(SAMPLE_NS);
+      if (monitor_on && !hresetn && (ahb_hresp || !ahb_hreadyout))
+        fail("AHB slave not idle (hreadyout high, hresp low) while hresetn is asserted");
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    forever begin
+      repeat (256) @(posedge core_clk);
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+        end_run();
+      end
+      if (board.oldest(cycle) > age_limit) begin
+        fail($sformatf("watchdog: a command or free command has waited over %0d cycles", age_limit));
+        end_run();
+      end
+      if (total_errors() > ERROR_LIMIT)
+        end_run();
+    end
+  end
+
+  // ==========================================================================
+  // Fingerprints and traffic
+  // ==========================================================================
+
+  logic [FINGERPRINT_BITS-1:0] hot_set [$];
+  logic [FINGERPRINT_BITS-1:0] random_set [$];
+  logic [FINGERPRINT_BITS-1:0] hot_fingerprint = '0;
+  int                          bucket_fill [8][256];
+
+  function automatic logic [FINGERPRINT_BITS-1:0] make_fingerprint(int bank, int bucket);
+    logic [FINGERPRINT_BITS-1:0] fingerprint;
+    int choices;
+    fingerprint = {random32(), random32(), random32(), random32()};
+    choices = (4095 - bank) / banks + 1;
+    fingerprint[127:BANK_SELECT_LSB] = 12'(bank + banks * below(choices));
+    fingerprint[BUCKET_BITS-1:0]     = 8'(bucket);
+    return fingerprint;
+  endfunction
+
+  // Up to per_bucket fingerprints in any bucket, spread over all banks
+  function automatic void make_hot_set(int size, int per_bucket);
+    int bank;
+    int bucket;
+    hot_set.delete();
+    foreach (bucket_fill[b, i])
+      bucket_fill[b][i] = 0;
+    while (hot_set.size() < size) begin
+      bank   = below(banks);
+      bucket = below(256);
+      if (bucket_fill[bank][bucket] < per_bucket) begin
+        bucket_fill[bank][bucket]++;
+        hot_set.push_back(make_fingerprint(bank, bucket));
+      end
+    end
+  endfunction
+
+  function automatic slot_t make_slot(logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint);
+    slot_t slot;
+    slot.valid              = 1;
+    slot.word.opcode        = opcode;
+    slot.word.fingerprint   = fingerprint;
+    slot.word.extent        = {random32(), random32()};
+    slot.word.tag           = '0;
+    return slot;
+  endfunction
+
+  function automatic logic [3:0] update_opcode();
+    int pick;
+    pick = below(100);
+    if (pick < 45)
+      return OP_INSERT;
+    if (pick < 75)
+      return OP_INCREMENT;
+    return OP_DECREMENT;
+  endfunction
+
+  function automatic logic [3:0] any_opcode();
+    int pick;
+    pick = below(100);
+    if (pick < 25)
+      return OP_LOOKUP;
+    if (pick < 55)
+      return OP_INSERT;
+    if (pick < 70)
+      return OP_INCREMENT;
+    if (pick < 95)
+      return OP_DECREMENT;
+    pick = below(12);
+    return pick == 0 ? 4'd0 : 4'(pick + 4);
+  endfunction
+
+  function automatic slot_t stream_slot(int port);
+    slot_t slot;
+    slot = '0;
+    case (stream_mode)
+      STREAM_WORKLOAD:
+        slot = make_slot(update_opcode(), hot_set[below(hot_set.size())]);
+      STREAM_HOTSPOT:
+        if (chance(30))
+          slot = make_slot(OP_INCREMENT, hot_fingerprint);
+        else
+          slot = make_slot(update_opcode(), hot_set[below(hot_set.size())]);
+      STREAM_SATURATION:
+        slot = make_slot(port == 0 ? OP_INCREMENT : (chance(50) ? OP_INSERT : OP_INCREMENT), hot_fingerprint);
+      STREAM_RANDOM:
+        if (chance(stream_valid_percent))
+          slot = make_slot(any_opcode(), random_set[below(random_set.size())]);
+      STREAM_LOOKUP:
+        slot = make_slot(OP_LOOKUP, hot_set[below(hot_set.size())]);
+      default:
+        slot = '0;
+    endcase
+    return slot;
+  endfunction
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  function automatic void send(int port, logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint);
+    port_queue[port].push_back(make_slot(opcode, fingerprint));
+  endfunction
+
+  function automatic void idle(int port, int count);
+    repeat (count)
+      port_queue[port].push_back('0);
+  endfunction
+
+  // Pads the shorter queue so that the next slots of both ports start together
+  function automatic void align();
+    while (port_queue[0].size() < port_queue[1].size())
+      port_queue[0].push_back('0);
+    while (port_queue[1].size() < port_queue[0].size())
+      port_queue[1].push_back('0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit ports_empty();
+    for (int p = 0; p < 2; p++)
+      if (port_queue[p].size() != 0 || (presenting[p] && !accepted_last[p]))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!ports_empty() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!ports_empty())
+      fail($sformatf("commands still waiting for ready after %0d cycles", limit));
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    wait_sent(limit);
+    waited = 0;
+    while (board.outstanding() != 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (board.outstanding() != 0)
+      fail($sformatf("%0d responses or free commands still owed after %0d cycles", board.outstanding(), limit));
+  endtask
+
+  task automatic stream(int mode, int cycles);
+    stream_mode = mode;
+    wait_cycles(cycles);
+    stream_mode = STREAM_OFF;
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+  endtask
+
+  function automatic void set_backpressure(int response_percent, int free_percent);
+    rsp_ready_percent[0] = response_percent;
+    rsp_ready_percent[1] = response_percent;
+    free_ready_percent   = free_percent;
+  endfunction
+
+  // Lookups of a list, spread over both ports
+  task automatic look_up_all(logic [FINGERPRINT_BITS-1:0] list [$]);
+    foreach (list[i])
+      send(i % 2, OP_LOOKUP, list[i]);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  function automatic logic [31:0] expected_register(logic [11:0] address, output bit known);
+    known = 1;
+    case (address)
+      REG_ID:            return {8'h52, 8'(banks), 16'h0100};
+      REG_ENABLE:        return enable_value;
+      REG_CLEAR:         begin known = !clear_pending; return 32'h0; end
+      REG_INJECT:        return inject_fields | 32'(model.inject_armed);
+      REG_CORRECTED:     return model.corrected;
+      REG_UNCORRECTABLE: return model.uncorrectable;
+      REG_TAG_ERRORS:    return model.tag_errors;
+      default:           begin known = 0; return 32'h0; end
+    endcase
+  endfunction
+
+  function automatic void register_written(logic [11:0] address, logic [31:0] data);
+    case (address)
+      REG_ENABLE: begin
+        enable_value       = data & 32'h7;
+        model.scrub_enable = data[2];
+        enable_written_at  = cycle;
+      end
+      REG_CLEAR:
+        if (data[0]) begin
+          clear_pending    = 1;
+          clear_written_at = cycle;
+        end
+      REG_INJECT: begin
+        inject_fields = data & INJECT_FIELDS;
+        if (data[0])
+          model.arm(data[1], data[2], int'(data[6:4]), int'(data[14:8]));
+        else
+          model.disarm();
+      end
+      REG_CORRECTED:     model.corrected = 0;
+      REG_UNCORRECTABLE: model.uncorrectable = 0;
+      REG_TAG_ERRORS:    model.tag_errors = 0;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size,
+                            output logic [31:0] read_data, output int result);
+    if (write && address == REG_ENABLE)
+      enable_write_busy = 1;
+    u_ahb.access(write, address, data, size, read_data, result);
+    if (write && result == AHB_OKAY)
+      register_written(address, data);
+    if (write && address == REG_ENABLE)
+      enable_write_busy = 0;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    int result;
+    reg_access(1, address, data, SIZE_WORD, unused, result);
+    if (result != AHB_OKAY)
+      fail($sformatf("write of %08h to register %03h answered %0d", data, address, result));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int result;
+    reg_access(0, address, 32'h0, SIZE_WORD, data, result);
+    if (result != AHB_OKAY)
+      fail($sformatf("read of register %03h answered %0d", address, result));
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    bit known;
+    reg_read(address, data);
+    wanted = expected_register(address, known);
+    if (known && data !== wanted)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, wanted));
+  endtask
+
+  task automatic check_counters();
+    reg_check(REG_CORRECTED);
+    reg_check(REG_UNCORRECTABLE);
+    reg_check(REG_TAG_ERRORS);
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size);
+    logic [31:0] unused;
+    int result;
+    u_ahb.access(write, address, data, size, unused, result);
+    if (result != AHB_ERROR)
+      fail($sformatf("%s of %03h with size %0d answered %0d, expected ERROR",
+                     write ? "write" : "read", address, size, result));
+  endtask
+
+  // Waits for the clear started by a write of CLEAR to end
+  task automatic wait_clear_done();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(40);
+      reg_read(REG_CLEAR, data);
+      polls++;
+    end while (data[0] && polls < 100);
+    if (data[0])
+      fail("CLEAR still reads 1 after 4,000 cycles");
+    if (clear_pending) begin
+      model.clear();
+      clear_pending = 0;
+      clears_applied++;
+    end
+  endtask
+
+  // Arms an injection with the bank quiet, and checks that it reads armed
+  task automatic arm_injection(bit record, bit double_bit, int bank, int bit_index);
+    logic [31:0] word;
+    wait_quiet();
+    word = 32'(bit_index) << 8 | 32'(bank) << 4 | 32'(double_bit) << 2 | 32'(record) << 1 | 32'h1;
+    reg_write(REG_INJECT, word);
+    reg_check(REG_INJECT);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_asserted();
+    core_reset_epoch++;
+    for (int p = 0; p < 2; p++) begin
+      port_queue[p].delete();
+      presenting[p] = 0;
+      accepted_last[p] = 0;
+    end
+    board.core_reset(tag_pool_size);
+    enable_value  = 32'h7;
+    inject_fields = '0;
+    clear_pending = 0;
+  endfunction
+
+  task automatic check_handshakes_low(string reset_name);
+    #(SAMPLE_NS);
+    if (cmd0_ready || cmd1_ready || rsp0_valid || rsp1_valid || free_valid)
+      fail($sformatf("a handshake output is still high %0.2f ns after %s was asserted", SAMPLE_NS, reset_name));
+  endtask
+
+  // Asserts the chosen resets together for length_ns
+  task automatic pulse_resets(bit core, bit host, real length_ns);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_reset_asserted();
+    end
+    if (host)
+      hresetn = 1'b0;
+    if (core)
+      check_handshakes_low("core_rst_n");
+    #(length_ns - (core ? SAMPLE_NS : 0.0));
+    if (core)
+      core_rst_n = 1'b1;
+    if (host)
+      hresetn = 1'b1;
+  endtask
+
+  // Cycles from release until the first command is accepted
+  task automatic wait_ready_after_reset(int least);
+    longint released;
+    released = cycle;
+    while (!(cmd0_ready && cmd1_ready) && cycle - released < 3000)
+      @(posedge core_clk);
+    if (!(cmd0_ready && cmd1_ready))
+      fail("command ports not ready 3,000 cycles after core reset");
+    else if (cycle - released < least)
+      fail($sformatf("command ports ready %0d cycles after core reset, before a full table clear", cycle - released));
+  endtask
+
+  task automatic initial_reset();
+    #1.0;
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+    #(2.0 * RESET_NS);
+    monitor_on = 1'b1;
+    hresetn    = 1'b1;
+    #(1.3);
+    core_rst_n = 1'b1;
+    wait_ready_after_reset(256);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic end_run();
+    board.final_check();
+    $display("SUMMARY test %s: %0d cycles, %0d accepted, %0d answered, %0d freed, longest wait %0d, %0d clears",
+             test_name, cycle, board.accepted, board.answered, board.freed, board.longest_wait, clears_applied);
+    $display("SUMMARY status HIT %0d INSERTED %0d MISS %0d FULL %0d FREED %0d PINNED %0d DATA_ERROR %0d ILLEGAL %0d",
+             board.status_seen[0], board.status_seen[1], board.status_seen[2], board.status_seen[3],
+             board.status_seen[4], board.status_seen[5], board.status_seen[6], board.status_seen[7]);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", total_errors());
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    stream_mode = STREAM_OFF;
+    set_backpressure(100, 100);
+    wait_quiet();
+    wait_cycles(64);
+    check_counters();
+    reg_check(REG_ENABLE);
+    reg_check(REG_INJECT);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint start_accepted;
+    longint start_freed;
+    longint start_cycle;
+    int rate;
+    make_hot_set(3072, 3);
+    stream_mode = STREAM_WORKLOAD;
+    wait_cycles(1000);
+    start_accepted = board.accepted;
+    start_freed    = board.freed;
+    start_cycle    = cycle;
+    wait_cycles(20000);
+    rate = int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle));
+    stream_mode = STREAM_OFF;
+    $display("workload: %0d commands and %0d free commands in %0d cycles",
+             board.accepted - start_accepted, board.freed - start_freed, cycle - start_cycle);
+    $display("FIGURE commands_per_kcycle %0d", rate);
+    if (board.freed - start_freed >= cycle - start_cycle)
+      fail("workload freed one entry or more per cycle");
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    logic [FINGERPRINT_BITS-1:0] fingerprint;
+    logic [3:0] opcodes [9];
+    opcodes = '{OP_INSERT, OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_DECREMENT, OP_DECREMENT,
+                OP_DECREMENT, 4'd9};
+
+    // One command alone, each port, bank and outcome
+    for (int p = 0; p < 2; p++)
+      for (int b = 0; b < banks; b++) begin
+        fingerprint = make_fingerprint(b, below(256));
+        foreach (opcodes[i]) begin
+          send(p, opcodes[i], fingerprint);
+          idle(p, 24);
+          wait_quiet();
+        end
+        send(p, OP_LOOKUP, fingerprint);
+        idle(p, 24);
+        send(p, OP_INCREMENT, fingerprint);
+        wait_quiet();
+        wait_cycles(24);
+      end
+
+    // Both ports on one edge, different banks
+    for (int first = 0; first < banks; first++)
+      for (int second = 0; second < banks; second++)
+        if (first != second) begin
+          send(0, OP_INSERT, make_fingerprint(first, below(256)));
+          send(1, OP_INSERT, make_fingerprint(second, below(256)));
+          wait_quiet();
+          wait_cycles(24);
+        end
+
+    $display("FIGURE idle_latency_cycles %0d", board.longest_wait);
+    if (board.longest_wait > 9)
+      fail($sformatf("idle latency %0d cycles exceeds the bound of 9", board.longest_wait));
+  endtask
+
+  // ==========================================================================
+  // Run: hazards
+  // ==========================================================================
+
+  // Brings a fingerprint to a count with spaced insert-or-increments
+  function automatic void prepare(logic [FINGERPRINT_BITS-1:0] fingerprint, int count);
+    for (int i = 0; i < count; i++) begin
+      send(0, OP_INSERT, fingerprint);
+      idle(0, 5);
+    end
+  endfunction
+
+  function automatic void pair(logic [3:0] first_opcode, logic [FINGERPRINT_BITS-1:0] first,
+                      logic [3:0] second_opcode, logic [FINGERPRINT_BITS-1:0] second,
+                      int distance, bit across);
+    if (distance == 0) begin
+      send(0, first_opcode, first);
+      send(1, second_opcode, second);
+    end else if (across) begin
+      send(0, first_opcode, first);
+      idle(1, distance);
+      send(1, second_opcode, second);
+    end else begin
+      send(0, first_opcode, first);
+      idle(0, distance - 1);
+      send(0, second_opcode, second);
+    end
+    align();
+  endfunction
+
+  task automatic test_hazards();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [FINGERPRINT_BITS-1:0] h;
+    logic [FINGERPRINT_BITS-1:0] n;
+    logic [FINGERPRINT_BITS-1:0] filler [$];
+    logic [3:0] pairs [12][2];
+    int starting_count [12];
+    int bank;
+    int bucket;
+    int case_index;
+
+    pairs = '{'{OP_INCREMENT, OP_INCREMENT}, '{OP_INCREMENT, OP_DECREMENT}, '{OP_DECREMENT, OP_INCREMENT},
+              '{OP_DECREMENT, OP_DECREMENT}, '{OP_INSERT, OP_INSERT}, '{OP_INSERT, OP_LOOKUP},
+              '{OP_DECREMENT, OP_LOOKUP}, '{OP_LOOKUP, OP_INCREMENT}, '{OP_DECREMENT, OP_INSERT},
+              '{OP_INCREMENT, OP_INSERT}, '{OP_DECREMENT, OP_DECREMENT}, '{OP_INSERT, OP_DECREMENT}};
+    starting_count = '{3, 3, 3, 2, 0, 0, 1, 2, 1, 0, 1, 0};
+
+    // Pairs on one fingerprint and on two of one bucket, at distances 0 to 5
+    case_index = 0;
+    for (int distance = 0; distance <= 5; distance++)
+      for (int across = 0; across < 2; across++) begin
+        if (distance == 0 && across == 0)
+          continue;
+        for (int k = 0; k < 12; k++)
+          for (int same = 0; same < 2; same++) begin
+            bank   = case_index % banks;
+            bucket = (case_index / banks) % 256;
+            case_index++;
+            f = make_fingerprint(bank, bucket);
+            g = same ? f : make_fingerprint(bank, bucket);
+            if (starting_count[k] > 0)
+              prepare(f, starting_count[k]);
+            if (!same && k % 3 == 0)
+              prepare(g, 2);
+            // A bucket with three ways taken makes the second insert meet FULL
+            if (k == 4 && !same && distance % 2 == 1) begin
+              prepare(make_fingerprint(bank, bucket), 1);
+              prepare(make_fingerprint(bank, bucket), 1);
+              prepare(make_fingerprint(bank, bucket), 1);
+            end
+            wait_quiet();
+            pair(pairs[k][0], f, pairs[k][1], g, distance, across == 1);
+            wait_quiet();
+          end
+      end
+    $display("hazards: %0d pair cases", case_index);
+
+    // A decrement waiting for free credit, then an increment of F on the other port
+    for (int offset = 0; offset < 3; offset++) begin
+      bank = offset % banks;
+      f = make_fingerprint(bank, 17 + offset);
+      filler.delete();
+      for (int i = 0; i < 8; i++)
+        filler.push_back(make_fingerprint(bank, 64 + i + 8 * offset));
+      foreach (filler[i])
+        prepare(filler[i], 1);
+      prepare(f, 1);
+      wait_quiet();
+      set_backpressure(100, 0);
+      foreach (filler[i])
+        send(0, OP_DECREMENT, filler[i]);
+      align();
+      send(0, OP_DECREMENT, f);
+      idle(1, offset);
+      send(1, OP_INCREMENT, f);
+      align();
+      wait_cycles(120);
+      set_backpressure(100, 100);
+      wait_quiet();
+    end
+
+    // A hot fingerprint streaming on both ports while a neighbour waits
+    bank = 1 % banks;
+    h = make_fingerprint(bank, 99);
+    n = make_fingerprint(bank, 99);
+    prepare(h, 1);
+    prepare(n, 3);
+    wait_quiet();
+    board.watched = n;
+    for (int i = 0; i < 160; i++) begin
+      send(0, i == 90 ? OP_DECREMENT : OP_INCREMENT, i == 90 ? n : h);
+      send(1, OP_INCREMENT, i == 40 ? n : h);
+    end
+    wait_quiet();
+    $display("hazards: a neighbour of a fingerprint hit in every cycle waited at most %0d cycles", board.watched_wait);
+    if (board.watched_wait > 100)
+      fail($sformatf("a neighbour of a hot fingerprint waited %0d cycles", board.watched_wait));
+
+    // Combining groups of 2, 3 and 4 behind an update of G in the bucket.
+    // Decrement groups start at counts of 2 to 5, so that the entry is freed
+    // part-way through a group at each member position.
+    for (int size = 2; size <= 6; size++)
+      for (int opcode_index = 0; opcode_index < 6; opcode_index++) begin
+        logic [3:0] opcode;
+        opcode = opcode_index == 0 ? OP_INCREMENT : opcode_index == 1 ? OP_INSERT : OP_DECREMENT;
+        bank = (size + opcode_index) % banks;
+        bucket = 100 + size * 8 + opcode_index;
+        f = make_fingerprint(bank, bucket);
+        g = make_fingerprint(bank, bucket);
+        prepare(g, 2);
+        if (opcode_index == 0)
+          prepare(f, 5);
+        else if (opcode_index >= 2)
+          prepare(f, opcode_index);
+        wait_quiet();
+        send(0, OP_INCREMENT, g);
+        send(1, opcode, f);
+        for (int m = 1; m < size; m++)
+          send(m % 2 == 1 ? 0 : 1, opcode, f);
+        align();
+        wait_quiet();
+        // Mixed opcodes and a lookup between members
+        send(0, OP_INCREMENT, g);
+        send(1, OP_INCREMENT, f);
+        send(0, OP_LOOKUP, f);
+        send(1, OP_DECREMENT, f);
+        send(0, OP_INCREMENT, f);
+        send(1, OP_INSERT, f);
+        align();
+        wait_quiet();
+      end
+
+    // Groups of four while the egress credits are held by stalled responses
+    for (int round = 0; round < 3; round++) begin
+      bank = round % banks;
+      f = make_fingerprint(bank, 160 + round);
+      g = make_fingerprint(bank, 160 + round);
+      prepare(f, 6);
+      prepare(g, 1);
+      wait_quiet();
+      set_backpressure(0, 100);
+      for (int i = 0; i < 4 + round; i++)
+        send(i % 2, OP_LOOKUP, g);
+      align();
+      send(0, OP_INCREMENT, g);
+      send(1, round == 1 ? OP_DECREMENT : OP_INCREMENT, f);
+      send(0, round == 1 ? OP_DECREMENT : OP_INCREMENT, f);
+      send(1, round == 1 ? OP_DECREMENT : OP_INCREMENT, f);
+      send(0, round == 1 ? OP_DECREMENT : OP_INCREMENT, f);
+      align();
+      wait_cycles(80);
+      rsp_ready_percent[round % 2] = 100;
+      wait_cycles(40);
+      set_backpressure(100, 100);
+      wait_quiet();
+    end
+
+    // Group members where the insert finds a full bucket
+    bank = 2 % banks;
+    f = make_fingerprint(bank, 200);
+    for (int i = 0; i < 4; i++)
+      prepare(make_fingerprint(bank, 200), 1);
+    wait_quiet();
+    send(0, OP_INCREMENT, make_fingerprint(bank, 200));
+    send(1, OP_INSERT, f);
+    send(0, OP_INSERT, f);
+    send(1, OP_INSERT, f);
+    align();
+    wait_quiet();
+
+    // Free and re-insert of one fingerprint, and of another into the freed way
+    for (int distance = 0; distance <= 5; distance++) begin
+      bank = distance % banks;
+      f = make_fingerprint(bank, 210 + distance);
+      g = make_fingerprint(bank, 210 + distance);
+      prepare(make_fingerprint(bank, 210 + distance), 1);
+      prepare(f, 1);
+      prepare(make_fingerprint(bank, 210 + distance), 1);
+      prepare(make_fingerprint(bank, 210 + distance), 1);
+      wait_quiet();
+      pair(OP_DECREMENT, f, OP_INSERT, g, distance, 1);
+      send(0, OP_INSERT, f);
+      wait_quiet();
+      send(0, OP_LOOKUP, f);
+      send(1, OP_LOOKUP, g);
+      wait_quiet();
+    end
+
+    // Extremes of the fingerprint space
+    f = '0;
+    g = '1;
+    for (int i = 0; i < 3; i++) begin
+      send(0, OP_INSERT, f);
+      send(1, OP_INSERT, g);
+    end
+    send(0, OP_LOOKUP, f);
+    send(1, OP_DECREMENT, g);
+    send(0, OP_DECREMENT, f);
+    send(1, OP_LOOKUP, g);
+    wait_quiet();
+
+    model_cases();
+  endtask
+
+  // Cases from the protocol and pipeline models: runs of updates one cycle
+  // apart, which take the younger of two bypass sources, and commands to
+  // other buckets of the bank beside an update's read and write edges.
+  task automatic model_cases();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [3:0] runs [6][4];
+    int starting [6];
+    runs = '{'{OP_INCREMENT, OP_INCREMENT, OP_DECREMENT, OP_LOOKUP},
+             '{OP_DECREMENT, OP_INCREMENT, OP_INCREMENT, OP_LOOKUP},
+             '{OP_INSERT, OP_INSERT, OP_INSERT, OP_INSERT},
+             '{OP_DECREMENT, OP_INSERT, OP_INCREMENT, OP_DECREMENT},
+             '{OP_INCREMENT, OP_DECREMENT, OP_INCREMENT, OP_DECREMENT},
+             '{OP_DECREMENT, OP_DECREMENT, OP_INSERT, OP_LOOKUP}};
+    starting = '{2, 3, 0, 1, 1, 2};
+    for (int k = 0; k < 6; k++)
+      for (int layout = 0; layout < 3; layout++) begin
+        f = make_fingerprint((k + layout) % banks, 230 + k);
+        g = make_fingerprint((k + layout) % banks, 230 + k);
+        prepare(g, 1);
+        if (starting[k] > 0)
+          prepare(f, starting[k]);
+        wait_quiet();
+        // One port, alternating ports, and pairs on one edge
+        for (int i = 0; i < 4; i++) begin
+          if (layout == 0)
+            send(0, runs[k][i], f);
+          else if (layout == 1)
+            send(i % 2, runs[k][i], f);
+          else begin
+            send(i % 2, runs[k][i], f);
+            if (i % 2 == 1)
+              align();
+          end
+          if (layout != 2)
+            align();
+        end
+        align();
+        wait_quiet();
+      end
+
+    // Another bucket of the bank at each edge after an update
+    for (int distance = 0; distance <= 5; distance++)
+      for (int second = 0; second < 3; second++) begin
+        f = make_fingerprint(distance % banks, 240);
+        g = make_fingerprint(distance % banks, 241);
+        prepare(f, 2);
+        prepare(g, 2);
+        wait_quiet();
+        pair(OP_INCREMENT, f, second == 0 ? OP_LOOKUP : second == 1 ? OP_INCREMENT : OP_DECREMENT,
+             g, distance, 1);
+        send(0, OP_LOOKUP, g);
+        send(1, OP_LOOKUP, f);
+        wait_quiet();
+      end
+  endtask
+
+  // ==========================================================================
+  // Run: hotspot
+  // ==========================================================================
+
+  task automatic test_hotspot();
+    longint start_accepted;
+    longint start_cycle;
+    make_hot_set(2048, 3);
+    hot_fingerprint = make_fingerprint(0, 0);
+    send(0, OP_INSERT, hot_fingerprint);
+    wait_quiet();
+    stream_mode = STREAM_HOTSPOT;
+    wait_cycles(500);
+    start_accepted = board.accepted;
+    start_cycle    = cycle;
+    wait_cycles(8000);
+    stream_mode = STREAM_OFF;
+    $display("hotspot: sustained rate %0d commands per 1000 cycles with 30%% on one fingerprint (count %0d)",
+             int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle)), model.count_of(hot_fingerprint));
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  int error_bucket = 0;
+
+  function automatic logic [FINGERPRINT_BITS-1:0] error_fingerprint(int bank);
+    return make_fingerprint(bank, error_bucket);
+  endfunction
+
+  task automatic expect_after_injection();
+    wait_quiet();
+    reg_check(REG_INJECT);
+    if (model.inject_armed)
+      fail("injection still armed in the model after its write");
+  endtask
+
+  task automatic spaced(logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint, int times);
+    for (int i = 0; i < times; i++) begin
+      send(i % 2, opcode, fingerprint);
+      align();
+      wait_quiet();
+      wait_cycles(30);
+    end
+  endtask
+
+  task automatic every_opcode(logic [FINGERPRINT_BITS-1:0] fingerprint);
+    logic [3:0] opcodes [4];
+    opcodes = '{OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT};
+    foreach (opcodes[i])
+      spaced(opcodes[i], fingerprint, 1);
+  endtask
+
+  // Tag word injection into the insert of F, with G already in way 0
+  task automatic tag_case(int bank, int bit_index, bit double_bit);
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [FINGERPRINT_BITS-1:0] h;
+    error_bucket++;
+    f = error_fingerprint(bank);
+    g = error_fingerprint(bank);
+    h = error_fingerprint(bank);
+    prepare(g, 2);
+    arm_injection(0, double_bit, bank, bit_index);
+    send(0, OP_INSERT, f);
+    expect_after_injection();
+    every_opcode(f);
+    every_opcode(f);
+    spaced(OP_LOOKUP, g, 1);
+    spaced(OP_INCREMENT, g, 1);
+    every_opcode(h);
+    // Back to back on the damaged fingerprint
+    for (int i = 0; i < 3; i++) begin
+      send(0, OP_INSERT, f);
+      send(1, OP_INCREMENT, f);
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Record injection into the write of F's insert or of a later update
+  task automatic record_case(int bank, int bit_index, bit double_bit, bit partner_first);
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    error_bucket++;
+    f = error_fingerprint(bank);
+    g = error_fingerprint(bank);
+    if (partner_first)
+      prepare(g, 3);
+    prepare(f, 2);
+    arm_injection(1, double_bit, bank, bit_index);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 4);
+    spaced(OP_LOOKUP, g, 2);
+    check_counters();
+    spaced(OP_INCREMENT, f, 1);
+    spaced(OP_LOOKUP, f, 2);
+    spaced(OP_DECREMENT, g, 1);
+    spaced(OP_LOOKUP, f, 1);
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    int tag_bits [8];
+    int record_bits [6];
+    tag_bits    = '{37, 0, 119, 120, 121, 125, 50, 127};
+    record_bits = '{5, 40, 63, 70, 127, 100};
+
+    // Tag word: single flips, then doubles that parity cannot see
+    for (int i = 0; i < 8; i++)
+      tag_case(i % banks, tag_bits[i], 0);
+    for (int i = 0; i < 8; i++)
+      tag_case((i + 2) % banks, tag_bits[i], 1);
+
+    // Record: single and double flips in F's own half and its partner's
+    for (int i = 0; i < 6; i++) begin
+      record_case(i % banks, record_bits[i], 0, i % 2);
+      record_case((i + 3) % banks, record_bits[i], 1, 1 - i % 2);
+    end
+
+    // A single-bit error read many times counts once, and updates bypass it
+    error_bucket++;
+    f = error_fingerprint(0);
+    prepare(f, 1);
+    arm_injection(1, 0, 0, 22);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 8);
+    check_counters();
+    arm_injection(1, 0, 0, 9);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    for (int i = 0; i < 6; i++) begin
+      send(0, OP_INCREMENT, f);
+      send(1, OP_INCREMENT, f);
+    end
+    wait_quiet();
+    spaced(OP_LOOKUP, f, 2);
+    check_counters();
+
+    // Scrub off: every lookup counts until an update writes the word back
+    reg_write(REG_ENABLE, 32'h3);
+    arm_injection(1, 0, 0, 30);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 3);
+    check_counters();
+    spaced(OP_INCREMENT, f, 1);
+    spaced(OP_LOOKUP, f, 2);
+    check_counters();
+    reg_write(REG_ENABLE, 32'h7);
+
+    // A double-bit error stays uncorrectable through the bypass and combining
+    error_bucket++;
+    f = error_fingerprint(1 % banks);
+    g = error_fingerprint(1 % banks);
+    prepare(g, 2);
+    prepare(f, 3);
+    arm_injection(1, 1, 1 % banks, 16);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    for (int i = 0; i < 4; i++) begin
+      send(0, OP_INCREMENT, f);
+      send(1, OP_INCREMENT, f);
+    end
+    wait_quiet();
+    send(0, OP_INCREMENT, g);
+    send(1, OP_INCREMENT, f);
+    send(0, OP_INCREMENT, f);
+    send(1, OP_INCREMENT, f);
+    send(0, OP_DECREMENT, f);
+    send(1, OP_INSERT, f);
+    send(0, OP_LOOKUP, f);
+    wait_quiet();
+    every_opcode(f);
+    check_counters();
+
+    // A pinned-free check of the error counters across a clear
+    reg_write(REG_CLEAR, 32'h1);
+    wait_clear_done();
+    check_counters();
+    every_opcode(f);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    logic [FINGERPRINT_BITS-1:0] entries [$];
+    longint start_accepted;
+    longint start_freed;
+    longint start_cycle;
+    longint held_from;
+
+    make_hot_set(2400, 3);
+
+    // Decrements to count 1 with the free port held
+    for (int i = 0; i < 96; i++) begin
+      entries.push_back(hot_set[i]);
+      send(i % 2, OP_INSERT, hot_set[i]);
+    end
+    wait_quiet();
+    set_backpressure(100, 0);
+    foreach (entries[i])
+      send(i % 2, OP_DECREMENT, entries[i]);
+    wait_cycles(600);
+    $display("backpressure: %0d of %0d decrements accepted with free_ready low for 600 cycles",
+             board.accepted - 96, entries.size());
+    set_backpressure(100, 100);
+    wait_quiet();
+
+    // Lookups with both response ports held
+    set_backpressure(0, 100);
+    for (int i = 0; i < 240; i++)
+      send(i % 2, OP_LOOKUP, hot_set[below(200)]);
+    held_from = board.accepted;
+    wait_cycles(600);
+    $display("backpressure: %0d lookups accepted with rsp_ready low for 600 cycles", board.accepted - held_from);
+    set_backpressure(100, 100);
+    wait_quiet();
+
+    // One response port held, the other free
+    rsp_ready_percent[0] = 0;
+    for (int i = 0; i < 200; i++)
+      send(i % 2, i % 3 == 0 ? OP_INSERT : OP_LOOKUP, hot_set[below(300)]);
+    wait_cycles(400);
+    set_backpressure(100, 100);
+    wait_quiet();
+
+    // Bursts under random backpressure on all three output ports
+    for (int round = 0; round < 6; round++) begin
+      entries.delete();
+      for (int i = 0; i < 60; i++) begin
+        entries.push_back(hot_set[300 + round * 60 + i]);
+        send(i % 2, OP_INSERT, entries[i]);
+      end
+      wait_quiet();
+      set_backpressure(20 + 15 * round, 10 + 15 * round);
+      foreach (entries[i]) begin
+        send(i % 2, OP_DECREMENT, entries[i]);
+        send((i + 1) % 2, OP_LOOKUP, entries[(i + 7) % entries.size()]);
+      end
+      wait_sent();
+      set_backpressure(100, 100);
+      wait_quiet();
+    end
+
+    // Decrement storm: every count reaches zero, on both ports
+    entries.delete();
+    for (int i = 700; i < 2300; i++) begin
+      entries.push_back(hot_set[i]);
+      send(i % 2, OP_INSERT, hot_set[i]);
+    end
+    wait_quiet();
+    start_accepted = board.accepted;
+    start_freed    = board.freed;
+    start_cycle    = cycle;
+    foreach (entries[i])
+      send(i % 2, OP_DECREMENT, entries[i]);
+    wait_quiet();
+    $display("backpressure: decrement storm of %0d commands at %0d commands and %0d free commands per 1000 cycles",
+             entries.size(), int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle)),
+             int'((board.freed - start_freed) * 1000 / (cycle - start_cycle)));
+    if (board.freed - start_freed != entries.size())
+      fail($sformatf("decrement storm freed %0d entries, expected %0d", board.freed - start_freed, entries.size()));
+  endtask
+
+  // ==========================================================================
+  // Run: clear
+  // ==========================================================================
+
+  task automatic test_clear();
+    logic [FINGERPRINT_BITS-1:0] sent [$];
+    logic [31:0] data;
+    bit seen_running;
+
+    make_hot_set(1500, 3);
+    foreach (hot_set[i])
+      sent.push_back(hot_set[i]);
+    for (int round = 0; round < 2; round++) begin
+      stream_mode = STREAM_WORKLOAD;
+      wait_cycles(1200);
+      reg_write(REG_CLEAR, 32'h1);
+      seen_running = 0;
+      reg_read(REG_CLEAR, data);
+      seen_running = data[0];
+      wait_clear_done();
+      if (!seen_running)
+        fail("CLEAR did not read 1 right after the clear was started");
+      stream_mode = STREAM_OFF;
+      for (int p = 0; p < 2; p++)
+        port_queue[p].delete();
+      wait_quiet();
+      look_up_all(sent);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [11:0] addresses [7];
+    addresses = '{REG_ID, REG_ENABLE, REG_CLEAR, REG_INJECT, REG_CORRECTED, REG_UNCORRECTABLE, REG_TAG_ERRORS};
+
+    // Reset values
+    foreach (addresses[i])
+      reg_check(addresses[i]);
+
+    // Read-write fields and read-only bits
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_check(REG_ID);
+    reg_write(REG_ENABLE, 32'hFFFF_FFF8);
+    reg_check(REG_ENABLE);
+    reg_write(REG_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_ENABLE);
+    reg_write(REG_INJECT, 32'hFFFF_FFFE);
+    reg_check(REG_INJECT);
+    reg_write(REG_INJECT, 32'h0000_5A52);
+    reg_check(REG_INJECT);
+    reg_write(REG_INJECT, 32'h0);
+    reg_check(REG_INJECT);
+    reg_write(REG_CLEAR, 32'hFFFF_FFFE);
+    reg_check(REG_CLEAR);
+
+    // Enables hold ready low, and accepted commands still complete
+    make_hot_set(400, 3);
+    for (int setting = 0; setting < 4; setting++) begin
+      for (int i = 0; i < 40; i++) begin
+        send(0, OP_INSERT, hot_set[i]);
+        send(1, OP_INSERT, hot_set[40 + i]);
+      end
+      wait_cycles(5);
+      reg_write(REG_ENABLE, 32'(setting) | 32'h4);
+      wait_cycles(150);
+      reg_check(REG_ENABLE);
+      reg_write(REG_ENABLE, 32'h7);
+      wait_quiet();
+    end
+
+    // Errors counted, read twice, then cleared by any write
+    f = make_fingerprint(2 % banks, 77);
+    arm_injection(0, 0, 2 % banks, 3);
+    send(0, OP_INSERT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 3);
+    f = make_fingerprint(3 % banks, 78);
+    prepare(f, 1);
+    arm_injection(1, 0, 3 % banks, 12);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 2);
+    f = make_fingerprint(4 % banks, 79);
+    prepare(f, 1);
+    arm_injection(1, 1, 4 % banks, 12);
+    send(0, OP_INCREMENT, f);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 2);
+    check_counters();
+    check_counters();
+    reg_write(REG_TAG_ERRORS, 32'h0);
+    check_counters();
+    reg_write(REG_CORRECTED, 32'h1234_5678);
+    check_counters();
+    reg_write(REG_UNCORRECTABLE, 32'hFFFF_FFFF);
+    check_counters();
+
+    // Disarm before the write
+    reg_write(REG_INJECT, 32'h0000_0C11);
+    reg_check(REG_INJECT);
+    reg_write(REG_INJECT, 32'h0000_0C10);
+    reg_check(REG_INJECT);
+    spaced(OP_INSERT, make_fingerprint(1 % banks, 80), 1);
+    reg_check(REG_INJECT);
+
+    // Illegal sizes, misaligned and unmapped addresses answer ERROR
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(0, REG_ENABLE, 32'h0, 3'(size));
+        expect_error(1, REG_ENABLE, 32'h0, 3'(size));
+        expect_error(1, REG_CLEAR, 32'h1, 3'(size));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(0, REG_ENABLE + 12'(offset), 32'h0, SIZE_WORD);
+      expect_error(1, REG_ENABLE + 12'(offset), 32'h0, SIZE_WORD);
+      expect_error(1, REG_INJECT + 12'(offset), 32'h1, SIZE_WORD);
+    end
+    expect_error(0, 12'h01C, 32'h0, SIZE_WORD);
+    expect_error(1, 12'h01C, 32'h0, SIZE_WORD);
+    expect_error(0, 12'h020, 32'h0, SIZE_WORD);
+    expect_error(1, 12'h104, 32'h0, SIZE_WORD);
+    expect_error(0, 12'h800, 32'h0, SIZE_WORD);
+    expect_error(1, 12'hFFC, 32'h0, SIZE_WORD);
+    foreach (addresses[i])
+      reg_check(addresses[i]);
+
+    // Pipelined accesses: write and read back, error between good ones
+    u_ahb.add(1, REG_ENABLE, 32'h5, SIZE_WORD);
+    u_ahb.add(0, REG_ENABLE, 32'h0, SIZE_WORD);
+    u_ahb.add(0, 12'h040, 32'h0, SIZE_WORD);
+    u_ahb.add(0, REG_ID, 32'h0, SIZE_WORD);
+    u_ahb.add(1, REG_INJECT, 32'h0000_3120, SIZE_WORD);
+    u_ahb.add(0, REG_INJECT, 32'h0, SIZE_WORD);
+    u_ahb.add(1, REG_ENABLE, 32'h7, 3'b001);
+    u_ahb.add(0, REG_ENABLE, 32'h0, SIZE_WORD);
+    u_ahb.start();
+    if (u_ahb.done[0].result != AHB_OKAY || u_ahb.done[1].result != AHB_OKAY || u_ahb.done[1].read_data != 32'h5)
+      fail($sformatf("pipelined write and read of ENABLE gave %0d, %0d, %08h",
+                     u_ahb.done[0].result, u_ahb.done[1].result, u_ahb.done[1].read_data));
+    if (u_ahb.done[2].result != AHB_ERROR)
+      fail("pipelined read of an unmapped address did not answer ERROR");
+    if (u_ahb.done[3].result != AHB_OKAY || u_ahb.done[3].read_data != {8'h52, 8'(banks), 16'h0100})
+      fail($sformatf("pipelined read of ID after an error gave %0d, %08h", u_ahb.done[3].result, u_ahb.done[3].read_data));
+    if (u_ahb.done[5].result != AHB_OKAY || u_ahb.done[5].read_data != 32'h0000_3120)
+      fail($sformatf("pipelined read of INJECT gave %0d, %08h", u_ahb.done[5].result, u_ahb.done[5].read_data));
+    if (u_ahb.done[6].result != AHB_ERROR || u_ahb.done[7].read_data != 32'h5)
+      fail("pipelined halfword write of ENABLE was not refused");
+    register_written(REG_ENABLE, 32'h5);
+    register_written(REG_INJECT, 32'h0000_3120);
+    reg_write(REG_ENABLE, 32'h7);
+    reg_write(REG_INJECT, 32'h0);
+    $display("registers: longest wait %0d hclk cycles", u_ahb.longest_wait);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  // Register write cut by a reset at each hclk or core cycle of its transfer
+  task automatic reset_during_transfer(bit core, bit host, int offset, bit core_steps, int round);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] wanted;
+    realtime     reset_at;
+    realtime     done_at;
+    int result;
+    int tries;
+    previous = inject_fields;
+    written  = (32'(round) << 8 | 32'(round % 8) << 4) & INJECT_FIELDS;
+    fork
+      begin
+        logic [31:0] unused;
+        u_ahb.access(1, REG_INJECT, written, SIZE_WORD, unused, result);
+        done_at = $realtime;
+      end
+      begin
+        @(negedge hclk);
+        if (core_steps)
+          #(offset * core_period_ns);
+        else
+          #(offset * HCLK_PERIOD_NS + 0.2);
+        reset_at = $realtime;
+        pulse_resets(core, host, RESET_NS);
+      end
+    join
+
+    // No access completes across a reset of either side
+    if (result == AHB_OKAY && done_at > reset_at + HCLK_PERIOD_NS)
+      fail($sformatf("register write completed %0.1f ns after a reset was asserted in its transfer", done_at - reset_at));
+    if (core)
+      wanted = result == AHB_OKAY && done_at > reset_at + RESET_NS ? written : 32'h0;
+    else if (result == AHB_OKAY)
+      wanted = written;
+    else
+      wanted = previous;
+
+    // An access in the first hclk cycle after release
+    tries = 0;
+    do begin
+      u_ahb.access(0, REG_INJECT, 32'h0, SIZE_WORD, data, result);
+      tries++;
+      if (result == AHB_ERROR && host && !core)
+        fail("read after hresetn alone answered ERROR with the core domain running");
+    end while (result != AHB_OKAY && tries < 40);
+    if (result != AHB_OKAY)
+      fail("register reads still refused 40 accesses after the resets ended");
+    else if (data != wanted && !(host && !core && data == written))
+      fail($sformatf("INJECT reads %08h after a reset cut its write of %08h, expected %08h", data, written, wanted));
+    register_written(REG_INJECT, data);
+
+    // The bridge carries the next write exactly, with no late replay
+    written = (32'(round + 77) << 8) & INJECT_FIELDS;
+    reg_write(REG_INJECT, written);
+    reg_check(REG_INJECT);
+    repeat (20) @(posedge hclk);
+    reg_check(REG_INJECT);
+  endtask
+
+  task automatic test_resets();
+    longint accepted_before;
+    int transfer_hclk;
+    logic [31:0] data;
+    int result;
+
+    make_hot_set(600, 3);
+
+    // Core reset alone in mid-traffic, at four phases of the cycle
+    for (int round = 0; round < 4; round++) begin
+      set_backpressure(round == 1 ? 40 : 100, round == 2 ? 30 : 100);
+      stream_mode = STREAM_WORKLOAD;
+      wait_cycles(150 + 23 * round);
+      @(negedge core_clk);
+      #(round * core_period_ns / 4.0 + 0.07);
+      pulse_resets(1, 0, RESET_NS);
+      set_backpressure(100, 100);
+      // Valid held from the first cycle after release
+      wait_ready_after_reset(256);
+      wait_cycles(200);
+      stream_mode = STREAM_OFF;
+      for (int p = 0; p < 2; p++)
+        port_queue[p].delete();
+      wait_quiet();
+      look_up_all(hot_set);
+      reg_check(REG_ENABLE);
+      check_counters();
+    end
+
+    // Register access refused while the core domain is held in reset
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    check_handshakes_low("core_rst_n");
+    wait_cycles(8);
+    u_ahb.access(0, REG_ID, 32'h0, SIZE_WORD, data, result);
+    if (result != AHB_ERROR)
+      fail($sformatf("read of ID answered %0d while core_rst_n is held", result));
+    core_rst_n = 1'b1;
+    wait_ready_after_reset(256);
+    reg_check(REG_ID);
+
+    // hresetn alone in mid-traffic keeps the core domain and its registers
+    reg_write(REG_ENABLE, 32'h3);
+    reg_write(REG_INJECT, 32'h0000_4450);
+    for (int round = 0; round < 3; round++) begin
+      stream_mode = STREAM_WORKLOAD;
+      set_backpressure(round == 1 ? 50 : 100, 100);
+      wait_cycles(100);
+      accepted_before = board.accepted;
+      fork
+        u_ahb.access(0, REG_ENABLE, 32'h0, SIZE_WORD, data, result);
+        begin
+          repeat (3 + round) @(posedge hclk);
+          #(0.4 * round + 0.1);
+          pulse_resets(0, 1, RESET_NS);
+        end
+      join
+      // AHB access in the first hclk cycle after release
+      @(posedge hclk);
+      #0.1;
+      u_ahb.access(0, REG_ENABLE, 32'h0, SIZE_WORD, data, result);
+      if (result != AHB_OKAY || data != enable_value)
+        fail($sformatf("first read after hresetn alone gave %0d, %08h", result, data));
+      if (board.accepted == accepted_before)
+        fail("command traffic stopped during hresetn alone");
+      stream_mode = STREAM_OFF;
+      for (int p = 0; p < 2; p++)
+        port_queue[p].delete();
+      set_backpressure(100, 100);
+      wait_quiet();
+    end
+    reg_check(REG_INJECT);
+    reg_write(REG_ENABLE, 32'h7);
+
+    // Length of a transfer in hclk cycles
+    u_ahb.access(1, REG_INJECT, 32'h0, SIZE_WORD, data, result);
+    register_written(REG_INJECT, 32'h0);
+    transfer_hclk = u_ahb.done[0].wait_states + 3;
+    $display("resets: a register write takes %0d hclk cycles with its wait states", transfer_hclk);
+
+    // Each reset alone, and both, in every cycle of a register transfer
+    for (int offset = 0; offset < transfer_hclk; offset++)
+      reset_during_transfer(0, 1, offset, 0, offset);
+    for (int offset = 0; offset < 3 * transfer_hclk; offset++)
+      reset_during_transfer(1, 0, offset, 1, offset + 20);
+    for (int offset = 0; offset < transfer_hclk; offset++)
+      reset_during_transfer(1, 1, offset, 0, offset + 60);
+    wait_ready_after_reset(0);
+
+    // Both resets together in mid-traffic, then an access at once
+    for (int round = 0; round < 2; round++) begin
+      stream_mode = STREAM_WORKLOAD;
+      wait_cycles(120);
+      @(posedge hclk);
+      #(0.3 + round);
+      pulse_resets(1, 1, RESET_NS);
+      u_ahb.access(0, REG_ENABLE, 32'h0, SIZE_WORD, data, result);
+      if (result == AHB_OKAY && data != 32'h7)
+        fail($sformatf("ENABLE reads %08h right after both resets", data));
+      wait_ready_after_reset(200);
+      wait_cycles(150);
+      stream_mode = STREAM_OFF;
+      for (int p = 0; p < 2; p++)
+        port_queue[p].delete();
+      wait_quiet();
+      look_up_all(hot_set);
+    end
+
+    // Staggered resets: core first, hclk released first, and the reverse
+    stream_mode = STREAM_WORKLOAD;
+    wait_cycles(100);
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    check_handshakes_low("core_rst_n");
+    #3.3;
+    hresetn = 1'b0;
+    #(RESET_NS);
+    hresetn = 1'b1;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    wait_ready_after_reset(200);
+    wait_cycles(100);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #4.1;
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    check_handshakes_low("core_rst_n");
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    #2.0;
+    hresetn = 1'b1;
+    wait_ready_after_reset(200);
+    wait_cycles(100);
+    stream_mode = STREAM_OFF;
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+    wait_quiet();
+    look_up_all(hot_set);
+  endtask
+
+  // ==========================================================================
+  // Run: saturation
+  // ==========================================================================
+
+  task automatic test_saturation();
+    logic [FINGERPRINT_BITS-1:0] neighbour;
+    longint start_cycle;
+    hot_fingerprint = make_fingerprint(3 % banks, 5);
+    neighbour       = make_fingerprint(3 % banks, 5);
+    send(0, OP_INSERT, hot_fingerprint);
+    send(1, OP_INSERT, neighbour);
+    wait_quiet();
+    start_cycle = cycle;
+    stream_mode = STREAM_SATURATION;
+    while (model.count_of(hot_fingerprint) < int'(COUNT_MAX) - 64)
+      wait_cycles(1024);
+    $display("saturation: count %0d reached after %0d cycles", model.count_of(hot_fingerprint), cycle - start_cycle);
+    // Past the limit, with members of one group on both sides of it
+    wait_cycles(100);
+    stream_mode = STREAM_OFF;
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+    wait_quiet();
+    $display("saturation: pinned at %0d after %0d cycles", model.count_of(hot_fingerprint), cycle - start_cycle);
+    if (model.count_of(hot_fingerprint) != int'(COUNT_MAX))
+      fail("the model did not reach the saturated count");
+    every_opcode(hot_fingerprint);
+    for (int i = 0; i < 4; i++) begin
+      send(0, OP_DECREMENT, hot_fingerprint);
+      send(1, OP_INCREMENT, hot_fingerprint);
+    end
+    send(0, OP_DECREMENT, neighbour);
+    send(1, OP_LOOKUP, hot_fingerprint);
+    wait_quiet();
+
+    // A corrected error in a pinned record. PINNED writes the corrected
+    // record back, so the lookup that follows counts nothing more.
+    send(0, OP_INSERT, neighbour);
+    arm_injection(1, 0, 3 % banks, 10);
+    send(0, OP_INCREMENT, neighbour);
+    expect_after_injection();
+    spaced(OP_INCREMENT, hot_fingerprint, 1);
+    spaced(OP_LOOKUP, hot_fingerprint, 2);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic register_traffic(int accesses);
+    logic [11:0] readable [7];
+    logic [31:0] data;
+    readable = '{REG_ID, REG_ENABLE, REG_CLEAR, REG_INJECT, REG_CORRECTED, REG_UNCORRECTABLE, REG_TAG_ERRORS};
+    for (int i = 0; i < accesses; i++) begin
+      case (below(6))
+        0:       reg_write(REG_ENABLE, chance(60) ? 32'h7 : 32'(below(8)));
+        1:       reg_write(REG_INJECT, random32() & INJECT_FIELDS);
+        2:       expect_error(chance(50), 12'(below(4096) | 1), random32(), SIZE_WORD);
+        default: reg_check(readable[below(7)]);
+      endcase
+      repeat (below(30)) @(posedge hclk);
+    end
+    reg_write(REG_ENABLE, 32'h7);
+  endtask
+
+  task automatic test_random();
+    int bank;
+    int bucket;
+    tag_pool_size = seed % 2 == 1 ? 24 : 1 << TAG_BITS;
+    board.set_pool(tag_pool_size);
+
+    // Crowded buckets, so that FULL and the first free way are reached often
+    random_set.delete();
+    for (int i = 0; i < 10; i++) begin
+      bank   = below(banks);
+      bucket = below(256);
+      for (int k = 0; k < 6; k++)
+        random_set.push_back(make_fingerprint(bank, bucket));
+    end
+    for (int i = 0; i < 200; i++)
+      random_set.push_back(make_fingerprint(below(banks), below(256)));
+    random_set.push_back('0);
+    random_set.push_back('1);
+
+    stream_mode = STREAM_RANDOM;
+    for (int phase = 0; phase < 8; phase++) begin
+      stream_valid_percent = 40 + below(61);
+      rsp_ready_percent[0] = chance(20) ? 0 : 30 + below(71);
+      rsp_ready_percent[1] = chance(20) ? 0 : 30 + below(71);
+      free_ready_percent   = chance(25) ? 0 : 20 + below(81);
+      fork
+        wait_cycles(900);
+        register_traffic(3);
+      join
+      if (phase == 4) begin
+        set_backpressure(60, 60);
+        reg_write(REG_CLEAR, 32'h1);
+        wait_clear_done();
+      end
+    end
+    stream_mode = STREAM_OFF;
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+    set_backpressure(100, 100);
+    wait_quiet();
+    look_up_all(random_set);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // Each run is a process of its own, which keeps the simulator's code small
+  localparam int RUNS = 11;
+  localparam string RUN_NAMES [RUNS] = '{"workload", "latency", "hazards", "hotspot", "errors", "backpressure",
+                                         "clear", "registers", "resets", "saturation", "random"};
+
+  int selected = -1;
+  bit run_done = 0;
+
+  initial begin : main
+    logic [31:0] id;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    board.verbose = $test$plusargs("verbose");
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    if (random_state == 0)
+      random_state = 1;
+    case (test_name)
+      "saturation": cycle_limit = 1_200_000;
+      "workload":   cycle_limit = 40_000;
+      default:      cycle_limit = 150_000;
+    endcase
+    if (test_name == "backpressure")
+      age_limit = 6000;
+
+    initial_reset();
+    reg_read(REG_ID, id);
+    banks = int'(id[23:16]);
+    if (banks < 1 || banks > MAX_BANKS) begin
+      fail($sformatf("ID reads %08h, with no usable bank count", id));
+      banks = 6;
+    end
+    model.banks = banks;
+    reg_check(REG_ID);
+    $display("test %s, seed %0d, %0d banks, core period %0.4f ns", test_name, seed, banks, core_period_ns);
+
+    foreach (RUN_NAMES[i])
+      if (RUN_NAMES[i] == test_name)
+        selected = i;
+    if (selected < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_done = 1;
+    end
+    wait (run_done);
+    finish_run();
+  end
+
+  initial begin wait (selected == 0);  test_workload();     run_done = 1; end
+  initial begin wait (selected == 1);  test_latency();      run_done = 1; end
+  initial begin wait (selected == 2);  test_hazards();      run_done = 1; end
+  initial begin wait (selected == 3);  test_hotspot();      run_done = 1; end
+  initial begin wait (selected == 4);  test_errors();       run_done = 1; end
+  initial begin wait (selected == 5);  test_backpressure(); run_done = 1; end
+  initial begin wait (selected == 6);  test_clear();        run_done = 1; end
+  initial begin wait (selected == 7);  test_registers();    run_done = 1; end
+  initial begin wait (selected == 8);  test_resets();       run_done = 1; end
+  initial begin wait (selected == 9);  test_saturation();   run_done = 1; end
+  initial begin wait (selected == 10); test_random();       run_done = 1; end
+
+endmodule

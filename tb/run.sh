@@ -1,0 +1,65 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# run.sh    Build the testbench on the RTL and run every run
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+period_ns=0.8333
+jobs=${JOBS:-4}
+mkdir -p "$build"
+
+# Packages first, then the RTL, our memory and clock-gate models, and the bench
+files="rtl/refcount_pkg.sv"
+files+=" $(ls rtl/*_pkg.sv | grep -v '^rtl/refcount_pkg.sv$')"
+files+=" $(ls rtl/*.sv | grep -v '_pkg.sv$')"
+files+=" sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv"
+files+=" tb/refcount_model.sv tb/refcount_scoreboard.sv tb/ahb_master.sv tb/refcount_tracker_tb.sv"
+
+if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module refcount_tracker_tb -Mdir "$build/obj" $files \
+  > "$build/build.log" 2>&1; then
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# The runs listed for sign-off, then the long saturation run. Every run
+# starts from random flip-flop and memory contents.
+runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=hazards"
+  "+test=hotspot"
+  "+test=errors"
+  "+test=backpressure"
+  "+test=clear"
+  "+test=registers"
+  "+test=resets"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=saturation"
+)
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  timeout 300 "$build/obj/Vrefcount_tracker_tb" $run +verilator+rand+reset+2 +period_ns=$period_ns > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e 'BENCH ERROR' -e '%Error' "$log"; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-24s %-5s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -h -e '^FIGURE' -e 'rate' "$log" | tr '\n' ' ')"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
