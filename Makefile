@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, flow and sign-off targets of the tracker
+# ----------------------------------------------------------------------------
+
+TOP        := refcount_tracker
+BUILD      := build
+SIGNOFF    := signoff/$(TOP).toml
+THREADS    ?= 8
+
+export TMPDIR := /tmp
+
+.PHONY: all model bench synth floorplan place cts route final flow early signoff ci views check-floorplan clean
+all: flow
+
+# ----------------------------------------------------------------------------
+# Tool-specific stages
+# ----------------------------------------------------------------------------
+
+include tools/synth.mk
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL
+# ----------------------------------------------------------------------------
+
+bench:
+	bash tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(BUILD)/flow/3_place.def
+	signoff run $(SIGNOFF) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
+
+signoff: final
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*
