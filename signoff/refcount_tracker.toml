@@ -40,3 +40,78 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock and reset drivers
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "hclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "hresetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Port budgets in scan shift, 40% of the 10 ns shift period
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "cmd*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name       = "rsp*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name       = "free_*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name       = "ahb_*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+reason = "asynchronous resets, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_bridge.request_q", "u_register_bridge.acknowledge_q"]
+reason = "request and acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.write_q", "u_register_bridge.index_q", "u_register_bridge.write_data_q", "u_register_bridge.read_data_q"]
+reason = "register access words held stable while the handshake crosses"
