@@ -101,6 +101,14 @@ load_ff    = 5
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The pin clears the AHB front end's hold flag while it is low, when no address
+# phase can come, so its release never meets a changing input of that flag
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.held_q"]
+reason = "the hold flag is cleared by the pin only while no address phase can arrive, so its release meets a steady input"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]

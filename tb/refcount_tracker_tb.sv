@@ -1176,6 +1176,12 @@ module refcount_tracker_tb;
       send(1, OP_INCREMENT, f);
     end
     wait_quiet();
+    // A decrement group of G that frees it part-way
+    for (int i = 0; i < 3; i++) begin
+      send(0, OP_DECREMENT, g);
+      send(1, OP_DECREMENT, g);
+    end
+    wait_quiet();
     check_counters();
   endtask
 
