@@ -56,7 +56,7 @@ set macro_cell  [$db findMaster $macro_master]
 set macro_width  [expr {[$macro_cell getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_cell getHeight] / double($dbu)}]
 
-# A tile is two macro columns facing a channel; its pitch stays on the site grid
+# A tile is two macro columns facing a channel, on a pitch of whole sites
 set tile_pitch [expr {ceil((2 * $macro_width + $channel_width) / $site_width) * $site_width}]
 set tile_rows_height [expr {[llength $tile_rows] * ($macro_height + $macro_row_gap) - $macro_row_gap}]
 set min_width  [expr {$west_strip_width + $bank_count * $tile_pitch}]
@@ -128,7 +128,7 @@ foreach inst $macros {
   }
 }
 
-# Rows are cut around each macro; the cut is the keep-out
+# Rows are cut around each macro, and the cut is its keep-out
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 

@@ -58,8 +58,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # M5 straps cross the macros' M4 rails, and M6 straps over the macro join
-# them to the core's M7 straps; M6 stays off the cells because the rails'
-# stacked vias to M7 cannot pass under it
+# them to the core's M7 straps. M6 stays off the cells, because the rails'
+# stacked vias to M7 cannot pass under it.
 define_pdn_grid -name macro -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_keepout $macro_keepout $macro_keepout $macro_keepout] -grid_over_boundary
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.36 -pitch 2.4 -offset 1.0

@@ -29,7 +29,7 @@ foreach {corner code} {slow SS fast FF} {
     lappend files $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
     lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
   }
-  # The macro has one typical view, read at both corners; the SDC derates it
+  # The macro has one typical view, read at both corners and derated by the SDC
   lappend files $platform_dir/lib/NLDM/fakeram_256x128.lib
   dict set corner_libs $corner $files
 }
