@@ -14,7 +14,7 @@ FLOW_THREADS ?= 8
 FLOW_CPUS    ?= 0-$(shell echo $$(($(FLOW_THREADS) - 1)))
 
 # laypnr's tree builder turns the latency set on the macros' clock pins into
-# real skew only with this option; another tool names its own
+# real skew only with this option. Another tool names its own.
 CTS_ARGS ?= -latency_as_skew
 
 LAYPNR   := taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -no_splash -exit
@@ -76,11 +76,13 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call stage_run,flow/finish.tcl)
 
-$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
-$(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.v: $(FLOW_DIR)/5_route.odb
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+# The DEF and netlist of a stage come with its database. Rules that use them
+# depend on the database, whose time make checks after the stage has run.
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb ;
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb ;
+$(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.v: $(FLOW_DIR)/5_route.odb ;
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
@@ -94,17 +96,18 @@ flow: gds picture
 # GDS merge and picture (open tools)
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/merge_gds.py
 	rm -f $@
 	cd $(FLOW_DIR) && klayout -zz -r $(CURDIR)/flow/merge_gds.py -rd def=6_final.def -rd gds=6_final.gds \
 	  > logs/6_gds.log 2>&1 || { tail -5 logs/6_gds.log; exit 1; }
 
 gds: $(FLOW_DIR)/6_final.gds
 
-PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
-PICTURE_PNG ?= $(FLOW_DIR)/layout.png
+PICTURE_STAGE ?= 6_final
+PICTURE_DEF   ?= $(FLOW_DIR)/$(PICTURE_STAGE).def
+PICTURE_PNG   ?= $(FLOW_DIR)/layout.png
 
-picture: $(PICTURE_DEF) flow/picture.tcl
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) \
 	  taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
@@ -114,12 +117,12 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/5_route.def
+check-floorplan: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/5_route.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --placed $(FLOW_DIR)/3_place.def --routed $(FLOW_DIR)/5_route.def
 
 # laypnr words a query of the SDC that finds nothing as a warning with
-# "not found"; each of them fails the check
+# "not found", and each of them fails the check
 check-flow: $(FLOW_DIR)/5_route.odb
 	$(FLOW_ENV) $(LAYPNR) -log $(FLOW_DIR)/logs/check_flow.log flow/check_flow.tcl > /dev/null; \
 	status=$$?; \
