@@ -5,10 +5,14 @@
 include = "signoff/refcount_tracker.limits.toml"
 design  = "design.json"
 
+[vars]
+layout = "build/flow"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/refcount_tracker.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$netlist/refcount_tracker.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -123,3 +127,13 @@ reason = "request and acknowledge of the four-phase register handshake"
 scheme = "qualified"
 from   = ["u_register_bridge.write_q", "u_register_bridge.index_q", "u_register_bridge.write_data_q", "u_register_bridge.read_data_q"]
 reason = "register access words held stable while the handshake crosses"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# No register has these bits, and AHB-Lite's SEQ and NONSEQ are served alike
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register map has no field on these write-data bits, and a sequential transfer is served as a non-sequential one"
