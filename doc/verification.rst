@@ -20,16 +20,16 @@ The bench is built from the files in the table below.
 
 .. table:: Testbench files
 
-   ============================ ================================================
-   File                         Contents
-   ============================ ================================================
-   ``tb/refcount_model.sv``     Reference model (package ``refcount_model_pkg``)
-   ``tb/refcount_scoreboard.sv`` Scoreboard and tag pool (package
-                                ``refcount_scoreboard_pkg``)
-   ``tb/ahb_master.sv``         AHB-Lite master with pipelined transfers
-   ``tb/refcount_tracker_tb.sv`` Clocks, resets, port drivers, monitors, runs
-   ``tb/run.sh``                Build with Verilator and run every run
-   ============================ ================================================
+   ============================== ================================================
+   File                           Contents
+   ============================== ================================================
+   ``tb/refcount_model.sv``       Reference model (package ``refcount_model_pkg``)
+   ``tb/refcount_scoreboard.sv``  Scoreboard and tag pool (package
+                                  ``refcount_scoreboard_pkg``)
+   ``tb/ahb_master.sv``           AHB-Lite master with pipelined transfers
+   ``tb/refcount_tracker_tb.sv``  Clocks, resets, port drivers, monitors, runs
+   ``tb/run.sh``                  Build with Verilator and run every run
+   ============================== ================================================
 
 1.1 Reference model
 -------------------
@@ -49,12 +49,13 @@ word as it was, errors included. An armed injection is applied to the next
 write of its kind in its bank, with the bit numbering of the interface,
 section 5.
 
-The model writes the macros as the specification's table of macro writes
-lists them. An insert writes its tag word and record word, an update that
-changes a count writes its record word, a freeing decrement writes its tag
-word and codeword as zero, and a lookup that corrects an error writes its
-record word back while the scrub enable is set. A command answered PINNED,
-MISS, FULL, DATA_ERROR or ILLEGAL writes nothing. The three error counters
+The model writes the macros as the interface, section 5, lists them. An
+insert writes its tag word and record word, an update that hits a readable
+record writes its record word corrected (also when it answers PINNED), a
+freeing decrement writes its tag word and codeword as zero, and a lookup
+that corrects an error writes its record word back while the scrub enable
+is set. A command answered MISS, FULL, DATA_ERROR or ILLEGAL writes
+nothing. The three error counters
 are counted as the commands execute, and they saturate at 2^32 - 1.
 
 1.2 Scoreboard
@@ -80,7 +81,12 @@ Inputs of the core domain are driven at the falling edge of ``core_clk``,
 and outputs are sampled 50 ps later. A transfer is counted at the following
 rising edge when valid and ready were both high. Idle command ports carry
 random data with valid low. A command port keeps its command until it is
-accepted.
+accepted, except in the random runs, which withdraw an offered command in
+10% of the cycles and return its tag to the pool.
+
+Once ``rspN_valid`` or ``free_valid`` is high, the monitor requires it to
+stay high with unchanged data until the transfer takes place, unless a core
+reset is asserted.
 
 A core reset that is asserted between the sample and the rising edge
 cancels the transfers of that edge. Every reset assertion is followed by a
@@ -158,8 +164,8 @@ set of 3,072. The set holds at most three fingerprints in any bucket of any
 bank, so a bucket never fills. Response and free ports are always ready.
 The run measures the commands accepted over the last 20,000 of 21,000
 cycles and prints ``FIGURE commands_per_kcycle N``. The specification's
-limit is at least 1,950. It also checks that fewer than one count reached
-zero per cycle. The run's activity is used for the power figures.
+limit is at least 1,950, and the run fails below it. It also checks that
+fewer than one count reached zero per cycle. The run's activity is used for the power figures.
 
 2.2 Latency
 -----------
@@ -203,9 +209,25 @@ Further cases cover:
   the group must collect its egress credits.
 * Insert-or-increments of F into a full bucket behind an update of another
   fingerprint.
+* Twenty-eight updates of four fingerprints of one bucket, in an order that
+  never combines, which fill the conflict queue of each bank in turn,
+  twice.
 * A decrement that frees F, followed at distances 0 to 5 by an insert of G
   into the freed way and then a re-insert of F.
 * The all-zero and all-ones fingerprints.
+
+The protocol and pipeline models (*Reference-count tracker: protocol
+models*) each have wrong variants that the model checker refutes, and each
+refutation is a case of this run. Groups of decrements must book one free
+credit, not one a member, and a group of four must still issue when its
+egress credits come back one at a time, so both are sent while the ports
+are held. The bypass takes the younger of two in-flight results, so runs
+of four commands of one fingerprint are sent one cycle apart on one port,
+on alternating ports and two to an edge, in six opcode mixes. The
+reservation must book an update's write edge, so a lookup or update of
+another bucket of the bank follows an update at distances 0 to 5. The rule
+that puts a command behind a conflict queue entry of its bucket comes
+before the bypass, which the neighbour case above checks.
 
 2.4 Hotspot
 -----------
@@ -215,6 +237,9 @@ it while the rest are updates of 2,048 other fingerprints, with both ports
 valid in every cycle. The run prints the sustained rate over 8,000 cycles
 as a plain line. It has no locked limit. The specification expects the hot
 bank to be offered 0.83 commands a cycle, below its limit of about one.
+Then 600 lookups are aimed at each bank in turn on both ports. A bank
+retires one lookup a cycle, and the run fails if one is accepted at fewer
+than 900 per 1,000 cycles.
 
 2.5 Errors
 ----------
@@ -229,13 +254,16 @@ error counters are read after every case.
   those and at 50. The damaged fingerprint F is then looked up,
   inserted, incremented and decremented twice each, a neighbour G that sits
   in another way is looked up and incremented, an absent fingerprint of the
-  bucket gets every opcode, and F is sent back to back on both ports. A
-  single flip must give DATA_ERROR for F and the absent fingerprint and
+  bucket gets every opcode, and F is sent back to back on both ports.
+  Finally G is decremented to zero by a group, whose members after the
+  freeing one meet the damaged way. A single flip must give DATA_ERROR for F and the absent fingerprint and
   leave G served. A double flip inside the tag or over the valid and parity
   bits is invisible to parity and is checked as the model plays it out.
 * Record word, single and double flips at bits 5, 40, 63, 70, 100 and 127,
   in the half of F's way and in its partner's, with the partner way valid
   or invalid. Only errors in the hit way may be corrected or counted.
+* Single-bit errors (even banks) and double-bit errors (odd banks) in ways
+  2 and 3 of every bank, looked up twice and then incremented.
 * One single-bit error looked up eight times, 30 cycles apart, counts once
   because the scrub writes it back (R7). A second one is followed by twelve
   increments on both ports in six cycles, which count it once.
@@ -255,7 +283,10 @@ Ninety-six entries with count 1 are decremented with ``free_ready`` low for
 and then with one response port held. Six rounds of decrements to zero mixed
 with lookups run under random ready on all three output ports, at 20% to
 95%. Every response and free command must arrive once the ports are
-released (R4).
+released (R4). In every bank in turn, eight decrements to zero take the free
+credits while ``free_ready`` is low, and a decrement to zero of F then
+enters the conflict queue behind an update of G in its bucket. It must wait
+for a free credit and free F exactly once.
 
 The decrement storm inserts 1,600 entries with count 1 and decrements all of
 them on both ports, with every output ready. The free port takes one free
@@ -282,11 +313,14 @@ Every register is read at its reset value. Writes of all ones and of
 patterns to ID, ENABLE, INJECT and CLEAR check the read-only and unused
 bits, which must read 0. For each setting of the two port enables, 80
 commands are queued, the enables are written, and no command may be
-accepted by a disabled port from three cycles after the write has completed.
+accepted by a disabled port from two cycles after the write has completed.
 Commands accepted before still complete. A tag error, a corrected error and
 an uncorrectable error are made, the counters are read twice, and each is
 cleared by a write of any value. INJECT armed and then written with its arm
-bit cleared must not inject. Sizes other than a word, byte addresses 1 to 3
+bit cleared must not inject. INJECT armed with a bank number equal to the
+bank count stays armed through writes in every bank, a second armed write
+replaces the fields of the first, and a table clear leaves the injection
+armed for the insert that follows. Sizes other than a word, byte addresses 1 to 3
 of a word, and unmapped addresses (0x01C, 0x020, 0x104, 0x800, 0xFFC) must
 answer ERROR and change nothing. A pipelined sequence writes and reads
 ENABLE back to back, reads an unmapped address between good accesses, and
@@ -299,10 +333,11 @@ Every reset pulse is 10 ns, the interface's minimum, unless stated.
 
 * Core reset alone at four phases of a cycle in mid-traffic, with the
   response and free ports ready or not. Commands stay valid from the first
-  cycle after release, and ready must not rise within 256 cycles, the
-  sweep. Lookups then find only what was inserted after the reset, and
+  cycle after release, and ready must rise after the 256 cycles of the
+  sweep and not more than 300 cycles after release. Lookups then find only what was inserted after the reset, and
   ENABLE and the counters read their reset values.
 * Core reset held for 8 cycles while ID is read, which must answer ERROR.
+  CLEAR must then read 1 during the clear that follows the release.
 * ``hresetn`` alone in mid-traffic, three times, while a read is under way.
   Command traffic must go on, ENABLE and INJECT keep the values written
   before, and a read in the first ``hclk`` cycle after release must complete
@@ -346,29 +381,79 @@ reaches 2^20 - 1, and 100 cycles more, so that combined groups cross the
 limit. Every opcode must then answer PINNED (a lookup answers HIT) with count
 1,048,575, and a neighbour in the bucket is decremented and freed. Finally a
 single-bit error is injected into the pinned record through a write of its
-partner way. A PINNED increment writes nothing, so the lookup that follows
-must count the error again.
+partner way. A PINNED increment counts it and writes the record back
+corrected, so the lookups that follow count nothing more.
 
 3. Results
 ==========
 
-The results on the RTL, with the Verilator build of ``tb/run.sh``, are given
-in the table below.
+The results on the RTL, with the Verilator build of ``tb/run.sh`` and every
+run started from random flip-flop and memory contents, are given in the
+table below. The seconds are wall time on a loaded machine.
 
 .. table:: Results on the RTL
 
-   ======================== ====== ======= ==================================================
-   Run                      Result Seconds Figures and notes
-   ======================== ====== ======= ==================================================
-   ======================== ====== ======= ==================================================
+   ======================== ====== ======= ========= ===================================================
+   Run                      Result Seconds Cycles    Figures and notes
+   ======================== ====== ======= ========= ===================================================
+   ``+test=workload``       pass   1.0     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
+                                                     window
+   ``+test=latency``        pass   0.2     4,917     ``idle_latency_cycles 8``
+   ``+test=hazards``        pass   0.6     19,455    neighbour of a hot fingerprint waited at most 21
+                                                     cycles
+   ``+test=hotspot``        pass   0.5     12,669    1,422 commands per 1,000 cycles with 30% on one
+                                                     fingerprint; lookups to one bank 1,001
+   ``+test=errors``         pass   0.8     26,650    198 DATA_ERROR answers, counters exact
+   ``+test=backpressure``   pass   0.4     11,275    decrement storm 963 commands and 963 frees per
+                                                     1,000 cycles
+   ``+test=clear``          pass   0.2     5,133     two clears
+   ``+test=registers``      pass   0.2     4,057     longest wait 5 ``hclk`` cycles
+   ``+test=resets``         pass   0.6     14,566    a register write takes 7 ``hclk`` cycles
+   ``+test=random +seed=1`` pass   0.5     8,208     5,033 commands, one clear
+   ``+test=random +seed=2`` pass   0.5     8,157     4,812 commands, one clear
+   ``+test=saturation``     pass   39.3    1,049,635 saturated after 1,048,576 cycles, one update a
+                                                     cycle
+   ======================== ====== ======= ========= ===================================================
+
+The eleven runs of the sign-off list take about 5 seconds together. The
+hotspot rate is below the two commands a cycle that the specification
+expects for 30% of the commands on one fingerprint (its bank is offered
+0.83 commands a cycle against a limit of about one). The rate has no locked
+limit, so the run passes, and the shortfall stands as an open point of the
+RTL.
+
+The sign-off command's coverage and mutant checks were run on this
+testbench with a trial configuration. Line and branch coverage passed,
+with four points left: the saturation branches of the modify stage, which
+only the saturation run reaches. Of the mutants, 24 of 30 drawn over all
+modules were caught (the bar is 85%) and the control draw passed. The six
+survivors are listed in the next table.
+
+.. table:: Surviving mutants
+
+   ============================================== ================================================
+   Mutant                                         Why no run fails
+   ============================================== ================================================
+   Saturation compare stuck at 0 (bank 4)         Reached only by the saturation run
+   Single-error select stuck at 1 in the SEC-DED  Changes data only where the answer is already
+   correction (bank 1)                            DATA_ERROR
+   Booked-port rule always true (bank 4)          Sends more updates through the conflict queue;
+                                                  outcomes and the workload rate stay within limits
+   Stale-done filter of INJECT never set          Needs a write of INJECT in the cycle a bank
+                                                  reports its injection done
+   Bit 0 of the fourth member's tag in conflict   No run puts a group of four into that entry of
+   queue entry 6 stuck at 1 (bank 4)              bank 4 with an even tag
+   Register index bit 1 inverted while the bridge Not yet understood; the registers run reads every
+   holds it                                       register through the bridge
+   ============================================== ================================================
 
 4. Limits of the testbench
 ==========================
 
 The following points are not checked, or are checked only in part.
 
-* The saturation run takes about 1,050,000 cycles and 33 seconds, more than
-  the whole budget of the other runs. It is therefore run only by
+* The saturation run takes about 1,050,000 cycles and 33 to 40 seconds,
+  which is the whole budget of the sign-off runs. It is therefore run only by
   ``tb/run.sh`` and is not in the sign-off list of runs. No run of the
   sign-off list reaches a saturated count.
 * The counters' saturation at 2^32 - 1 is not reached.
@@ -380,6 +465,6 @@ The following points are not checked, or are checked only in part.
   define its outcome.
 * A command answered DATA_ERROR while two ways match one fingerprint is not
   made, because the interface leaves it open.
-* Response and free ports are not required to hold a withdrawn offer, since
-  the interface does not require valid to stay high until ready.
+* The hotspot rate has no limit in the bench, so a loss of rate for a hot
+  fingerprint is reported and not failed.
 * Scan shift is not simulated here.

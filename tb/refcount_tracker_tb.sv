@@ -186,6 +186,7 @@ module refcount_tracker_tb;
   command_t presented [2];
   int       stream_mode = STREAM_OFF;
   int       stream_valid_percent = 100;
+  int       withdraw_percent = 0;
   int       rsp_ready_percent [2];
   int       free_ready_percent = 100;
   longint   accepted_on_port [2];
@@ -197,6 +198,12 @@ module refcount_tracker_tb;
   response_t sampled_rsp [2];
   logic      sampled_free_valid;
   free_t     sampled_free;
+
+  // Offers not taken at the last edge, which must stay unchanged
+  bit        rsp_held [2];
+  response_t rsp_held_word [2];
+  bit        free_held;
+  free_t     free_held_word;
 
   // Register state seen by the bench
   logic [31:0] enable_value = 32'h7;
@@ -212,6 +219,9 @@ module refcount_tracker_tb;
     rsp_ready_percent[1] = 100;
     presenting[0] = 0;
     presenting[1] = 0;
+    rsp_held[0] = 0;
+    rsp_held[1] = 0;
+    free_held = 0;
     accepted_last[0] = 0;
     accepted_last[1] = 0;
     accepted_on_port[0] = 0;
@@ -245,6 +255,11 @@ module refcount_tracker_tb;
     slot_t slot;
     int    tag;
     for (int p = 0; p < 2; p++) begin
+      // A command not yet accepted may be withdrawn, and its tag returns
+      if (presenting[p] && !accepted_last[p] && chance(withdraw_percent)) begin
+        board.release_tag(int'(presented[p].tag));
+        presenting[p] = 0;
+      end
       if (!(presenting[p] && !accepted_last[p])) begin
         presenting[p] = 0;
         if (port_queue[p].size() == 0 && stream_mode != STREAM_OFF)
@@ -288,15 +303,19 @@ module refcount_tracker_tb;
 
   function automatic void commit_core_edge();
     bit rsp_ready_now [2];
-    if (!monitor_on || !core_rst_n || sampled_epoch != core_reset_epoch)
+    if (!monitor_on || !core_rst_n || sampled_epoch != core_reset_epoch) begin
+      rsp_held[0] = 0;
+      rsp_held[1] = 0;
+      free_held   = 0;
       return;
+    end
     rsp_ready_now[0] = rsp0_ready;
     rsp_ready_now[1] = rsp1_ready;
 
     // Acceptance, port 0 first
     for (int p = 0; p < 2; p++) begin
       if (presenting[p] && sampled_ready[p]) begin
-        if (!enable_write_busy && !enable_value[p] && cycle - enable_written_at > 3)
+        if (!enable_write_busy && !enable_value[p] && cycle - enable_written_at > 2)
           fail($sformatf("port %0d accepted a command while its enable is 0", p));
         if (clear_pending) begin
           if (cycle - clear_written_at < 240)
@@ -312,12 +331,21 @@ module refcount_tracker_tb;
       end
     end
 
-    // Responses and free commands
-    for (int p = 0; p < 2; p++)
+    // Responses and free commands, each held until taken
+    for (int p = 0; p < 2; p++) begin
+      if (rsp_held[p] && (!sampled_rsp_valid[p] || sampled_rsp[p] != rsp_held_word[p]))
+        fail($sformatf("response port %0d withdrew or changed tag %03h before it was taken", p, rsp_held_word[p].tag));
       if (sampled_rsp_valid[p] && rsp_ready_now[p])
         board.response(p, sampled_rsp[p], cycle);
+      rsp_held[p]      = sampled_rsp_valid[p] && !rsp_ready_now[p];
+      rsp_held_word[p] = sampled_rsp[p];
+    end
+    if (free_held && (!sampled_free_valid || sampled_free != free_held_word))
+      fail($sformatf("free port withdrew or changed tag %03h before it was taken", free_held_word.tag));
     if (sampled_free_valid && free_ready)
       board.free_taken(sampled_free, cycle);
+    free_held      = sampled_free_valid && !free_ready;
+    free_held_word = sampled_free;
   endfunction
 
   initial begin : core_side
@@ -705,6 +733,8 @@ module refcount_tracker_tb;
       @(posedge core_clk);
     if (!(cmd0_ready && cmd1_ready))
       fail("command ports not ready 3,000 cycles after core reset");
+    else if (cycle - released > 300)
+      fail($sformatf("command ports ready %0d cycles after core reset, later than 300", cycle - released));
     else if (cycle - released < least)
       fail($sformatf("command ports ready %0d cycles after core reset, before a full table clear", cycle - released));
   endtask
@@ -773,6 +803,8 @@ module refcount_tracker_tb;
     $display("FIGURE commands_per_kcycle %0d", rate);
     if (board.freed - start_freed >= cycle - start_cycle)
       fail("workload freed one entry or more per cycle");
+    if (rate < 1950)
+      fail($sformatf("workload rate %0d commands per 1000 cycles, below 1950", rate));
   endtask
 
   // ==========================================================================
@@ -1038,6 +1070,28 @@ module refcount_tracker_tb;
     send(1, OP_LOOKUP, g);
     wait_quiet();
 
+    // Conflict queue filled in every bank by updates of four fingerprints of
+    // one bucket, in an order that never combines
+    for (int round = 0; round < 4; round++)
+      for (int b = 0; b < banks; b++) begin
+        logic [FINGERPRINT_BITS-1:0] crowd [4];
+        foreach (crowd[i]) begin
+          crowd[i] = make_fingerprint(b, 180 + round);
+          prepare(crowd[i], 3);
+        end
+        wait_quiet();
+        for (int i = 0; i < 25 + round; i++)
+          send(i % 2, (i / 4) % 2 == 1 ? OP_DECREMENT : OP_INCREMENT, crowd[i % 4]);
+        send(0, OP_LOOKUP, crowd[0]);
+        align();
+        wait_quiet();
+        // Runs of four of one fingerprint, one queue entry each
+        for (int i = 0; i < 4 * (8 + round); i++)
+          send(i % 2, OP_INCREMENT, crowd[(i / 4) % 4]);
+        align();
+        wait_quiet();
+      end
+
     model_cases();
   endtask
 
@@ -1117,6 +1171,22 @@ module refcount_tracker_tb;
     stream_mode = STREAM_OFF;
     $display("hotspot: sustained rate %0d commands per 1000 cycles with 30%% on one fingerprint (count %0d)",
              int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle)), model.count_of(hot_fingerprint));
+    wait_quiet();
+
+    // Lookups aimed at one bank at a time, on both ports
+    for (int b = 0; b < banks; b++) begin
+      int rate;
+      start_accepted = board.accepted;
+      start_cycle    = cycle;
+      for (int i = 0; i < 600; i++)
+        send(i % 2, OP_LOOKUP, make_fingerprint(b, below(256)));
+      wait_sent();
+      rate = int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle));
+      $display("hotspot: lookups to bank %0d alone at %0d per 1000 cycles", b, rate);
+      if (rate < 900)
+        fail($sformatf("lookups to bank %0d alone at %0d per 1000 cycles, not about one a cycle", b, rate));
+      wait_quiet();
+    end
   endtask
 
   // ==========================================================================
@@ -1228,6 +1298,24 @@ module refcount_tracker_tb;
       record_case((i + 3) % banks, record_bits[i], 1, 1 - i % 2);
     end
 
+    // Single and double record errors in ways 2 and 3 of every bank
+    for (int b = 0; b < banks; b++)
+      for (int kind = 0; kind < 3; kind++) begin
+        int way;
+        way = kind == 0 ? 2 : 3;
+        error_bucket++;
+        for (int i = 0; i < way; i++)
+          prepare(error_fingerprint(b), 1);
+        f = error_fingerprint(b);
+        prepare(f, 2);
+        arm_injection(1, kind == 2, b, (way % 2) * 64 + 3 + 7 * b);
+        send(0, OP_INCREMENT, f);
+        expect_after_injection();
+        spaced(OP_LOOKUP, f, 2);
+        spaced(OP_INCREMENT, f, 1);
+        check_counters();
+      end
+
     // A single-bit error read many times counts once, and updates bypass it
     error_bucket++;
     f = error_fingerprint(0);
@@ -1320,6 +1408,40 @@ module refcount_tracker_tb;
              board.accepted - 96, entries.size());
     set_backpressure(100, 100);
     wait_quiet();
+
+    // A decrement to zero at the conflict queue head with no free credit.
+    // The number of frees ahead of it is swept, so that one case runs out
+    // of credits just as it reaches the head.
+    for (int b = 0; b < banks; b++)
+      for (int ahead = 2; ahead <= 8; ahead++) begin
+      logic [FINGERPRINT_BITS-1:0] g;
+      logic [FINGERPRINT_BITS-1:0] f;
+      entries.delete();
+      for (int i = 0; i < ahead; i++)
+        entries.push_back(make_fingerprint(b, 20 + i));
+      g = make_fingerprint(b, 30);
+      f = make_fingerprint(b, 30);
+      foreach (entries[i])
+        send(i % 2, OP_INSERT, entries[i]);
+      send(0, OP_INSERT, g);
+      send(1, OP_INSERT, f);
+      wait_quiet();
+      set_backpressure(100, 0);
+      foreach (entries[i])
+        send(i % 2, OP_DECREMENT, entries[i]);
+      align();
+      send(0, OP_INCREMENT, g);
+      send(1, OP_DECREMENT, f);
+      send(0, OP_INSERT, f);
+      align();
+      wait_cycles(60);
+      set_backpressure(100, 100);
+      wait_quiet();
+      send(0, OP_DECREMENT, f);
+      send(1, OP_DECREMENT, g);
+      send(1, OP_DECREMENT, g);
+      wait_quiet();
+      end
 
     // Lookups with both response ports held
     set_backpressure(0, 100);
@@ -1487,6 +1609,25 @@ module refcount_tracker_tb;
     spaced(OP_INSERT, make_fingerprint(1 % banks, 80), 1);
     reg_check(REG_INJECT);
 
+    // A bank number out of range never fires, a second write replaces the
+    // armed fields, and the table clear never takes the flip
+    f = make_fingerprint(1 % banks, 81);
+    if (banks < MAX_BANKS) begin
+      arm_injection(0, 0, banks, 5);
+      spaced(OP_INSERT, f, 1);
+      spaced(OP_INCREMENT, f, 1);
+      reg_check(REG_INJECT);
+    end
+    arm_injection(1, 1, 0, 40);
+    arm_injection(0, 0, 1 % banks, 5);
+    reg_write(REG_CLEAR, 32'h1);
+    wait_clear_done();
+    reg_check(REG_INJECT);
+    spaced(OP_INSERT, f, 1);
+    expect_after_injection();
+    spaced(OP_LOOKUP, f, 2);
+    check_counters();
+
     // Illegal sizes, misaligned and unmapped addresses answer ERROR
     for (int size = 0; size < 8; size++)
       if (size != 2) begin
@@ -1639,7 +1780,19 @@ module refcount_tracker_tb;
     if (result != AHB_ERROR)
       fail($sformatf("read of ID answered %0d while core_rst_n is held", result));
     core_rst_n = 1'b1;
-    wait_ready_after_reset(256);
+    fork
+      wait_ready_after_reset(256);
+      begin
+        int tries;
+        tries = 0;
+        do begin
+          u_ahb.access(0, REG_CLEAR, 32'h0, SIZE_WORD, data, result);
+          tries++;
+        end while (result != AHB_OKAY && tries < 10);
+        if (result != AHB_OKAY || data != 32'h1)
+          fail($sformatf("CLEAR read %0d, %08h during the clear after a core reset", result, data));
+      end
+    join
     reg_check(REG_ID);
 
     // hresetn alone in mid-traffic keeps the core domain and its registers
@@ -1828,6 +1981,7 @@ module refcount_tracker_tb;
     random_set.push_back('1);
 
     stream_mode = STREAM_RANDOM;
+    withdraw_percent = 10;
     for (int phase = 0; phase < 8; phase++) begin
       stream_valid_percent = 40 + below(61);
       rsp_ready_percent[0] = chance(20) ? 0 : 30 + below(71);
@@ -1844,6 +1998,7 @@ module refcount_tracker_tb;
       end
     end
     stream_mode = STREAM_OFF;
+    withdraw_percent = 0;
     for (int p = 0; p < 2; p++)
       port_queue[p].delete();
     set_backpressure(100, 100);
