@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst    Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+=====================================
+Reference-count tracker: run table
+=====================================
+
+Each row below is one run of the flow on the full design (six banks, 36
+macros). Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+25 ps setup uncertainty of the 833.3 ps core clock. A record of each run that
+decided something stands beside this table.
+
+.. table:: Runs
+
+   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
+   Run   Change                             Stage reached  WNS (ps)  TNS (ns)   Hold(ps) Overflow   DRC       Area (um2)
+   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
+   001   first synthesis                    netlist        -266 (e)  -178.7 (e) n/a      n/a        n/a       68,537
+   002   first layout, no register fences   detailed route -350 (g)  -304.5 (g) +4.4     0          not read  not read
+   003   fences for queues and egress       GDS            -46.5     -2.01      +6.0     0          0         75,803
+   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
+
+(e) is the synthesis estimate before any repair, (g) the figure at global
+route. Area counts cells and macros. The DRC column is the router's own count
+after detailed routing; sign-off's deck is run in the records.
