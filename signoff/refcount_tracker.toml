@@ -101,23 +101,6 @@ output_pct = [0, 40]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
-# Scan ports in shift, and idle in functional mode where scan_en is held at 0
-[[timing.port]]
-name       = "scan_*"
-modes      = ["scan_shift"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5
-
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func"]
-input_pct  = [0, 0]
-output_pct = [0, 0]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5
-
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
