@@ -9,7 +9,7 @@ THREADS    ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place cts route final flow early signoff ci views check-floorplan clean
+.PHONY: all model bench synth floorplan place cts route final flow early signoff ci views check-floorplan vt-mix clean
 all: flow
 
 # ----------------------------------------------------------------------------
@@ -18,6 +18,7 @@ all: flow
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/poppy.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -32,6 +33,13 @@ model:
 
 bench:
 	bash tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------------------
+
+vt-mix: $(BUILD)/flow/6_final.odb
+	python3 scripts/vt_mix.py --def $(BUILD)/flow/6_final.def --out $(BUILD)/checks/vt_mix.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off
