@@ -18,6 +18,7 @@ all: flow
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/views.mk
 include tools/poppy.mk
 
 # ----------------------------------------------------------------------------

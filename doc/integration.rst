@@ -180,20 +180,117 @@ rests on the SRAM's typical-only model. Measured: see runs/.
 10. Hand-off views
 ==================
 
-The views in the next table are built by ``make views`` for each stepping.
+``make views`` writes the hand-off views of the routed layout into
+``build/views/``, all under the cell name ``refcount_tracker``. It reads the
+final database and GDS that the layout flow left and does not run the flow
+itself, so the layout must be built first. The views are listed in the next
+table.
 
 .. table:: Hand-off views
 
-   ============== =====================================================
-   View           Contents
-   ============== =====================================================
-   GDS            Routed layout with the SRAM layouts merged
-   LEF            Abstract with pins, obstructions and supply pins
-   Liberty        Timing model at the slow, typical and fast corners
-   Netlist        Routed Verilog netlist with scan chains
-   SPEF           Extracted parasitics of the routed layout
-   SDC            Constraints of the functional and scan-shift modes
-   ============== =====================================================
+   =================================== ====== ================================== ======================================
+   File                                Corner Written by                         Contents
+   =================================== ====== ================================== ======================================
+   ``refcount_tracker.gds``            All    Copy of the flow's merged GDS      Routed layout with the cell layouts
+   ``refcount_tracker.lef``            All    ``write_abstract_lef``             Signal pins, supply pins on the M9
+                                              ``-bloat_occupied_layers``         straps, M1 to M9 obstructed over the
+                                                                                 whole block
+   ``refcount_tracker.v``              All    ``write_verilog -remove_cells``    Netlist with scan chains, without fill
+                                                                                 and tap cells
+   ``refcount_tracker_physical.v``     All    ``write_verilog -include_pwr_gnd`` Every cell, with supply connections
+   ``refcount_tracker_func.sdc``       All    ``write_sdc``                      Functional constraints
+   ``refcount_tracker_scan_shift.sdc`` All    ``write_sdc``                      Scan-shift constraints
+   ``refcount_tracker_SS.lib``         SS     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_TT.lib``         TT     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_FF.lib``         FF     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_SS.spef``        SS     ``extract_parasitics``             Parasitics of the routed wires
+   ``refcount_tracker_TT.spef``        TT     ``extract_parasitics``             Parasitics of the routed wires
+   ``refcount_tracker_FF.spef``        FF     ``extract_parasitics``             Parasitics of the routed wires
+   =================================== ====== ================================== ======================================
+
+The kit has no layout for the SRAM macro, so the macro's cell in the GDS is
+empty.
+
+The corners are those of the kit's cell libraries, given in the next table.
+The SRAM macro has a typical view only, which is read at every corner with
+the 10% derate of the constraints, so the macro paths of every model are
+estimates.
+
+.. table:: Corners of the views
+
+   ======= ======= ============
+   Corner  Supply  Temperature
+   ======= ======= ============
+   SS      0.63 V  100 C
+   TT      0.70 V  25 C
+   FF      0.77 V  0 C
+   ======= ======= ============
+
+Both SDC files are written after ``constraints/func.sdc`` and
+``constraints/scan_shift.sdc`` are read on the extracted wires of the routed
+layout, so each port budget is tied to the clock pin of a register at the
+mean clock arrival (``-reference_pin``).
+
+Each timing model is written in a session that holds only the libraries of
+its own corner, because with several corners loaded the model writer can
+give the fast model the slow corner's clock-to-output, which hides hold
+misses at the top. The models are written from
+``build/views/refcount_tracker_func_model.sdc``, which ``make views`` makes
+at run time from ``constraints/func.sdc`` by leaving out its
+``set_driving_cell`` line. No input driver is then counted into the arcs,
+and the top counts its own.
+
+ASAP7 has one set of extraction rules, so the three SPEF files come from the
+same extraction and hold the same values. A driver without a load, such as
+an unused carry output of an adder or a spare read bit of a tag macro, has
+no wire and no entry in the SPEF.
+
+Every view is read back after it is written. The abstract must read into a
+fresh session with each signal pin on its edge of section 5, and each model
+must hold exactly the abstract's pins. The clock-to-output of five outputs
+must fall from SS to TT to FF. Every driver with a load must have
+parasitics, at each corner and against the read-back netlist, and both
+netlists must link. A missing or empty view fails the target.
+
+10.1 Use at the top
+-------------------
+
+A top uses the views as the next table gives.
+
+.. table:: Use of the views at the top
+
+   ==================== =============================================================
+   Task                 Views
+   ==================== =============================================================
+   Floorplan, routing   ``refcount_tracker.lef`` after the technology and cell LEF.
+                        The block is placed as a macro. Its pins are on M4 on the
+                        west edge and on M5 on the north and south edges, and VDD
+                        and VSS are its M9 straps.
+   Timing by model      ``refcount_tracker_CORNER.lib``, read with
+                        ``read_liberty -corner`` for each corner of the top
+   Flat timing          ``refcount_tracker.v`` linked with the top's netlist, and
+                        ``refcount_tracker_CORNER.spef`` read with ``read_spef -path``
+                        for the block's instance at each corner
+   Port budgets         ``refcount_tracker_func.sdc`` and
+                        ``refcount_tracker_scan_shift.sdc``
+   GDS merge            ``refcount_tracker.gds`` for the cell ``refcount_tracker``
+   LVS and power        ``refcount_tracker_physical.v``
+   ==================== =============================================================
+
+The models give the insertion delay of each clock as its minimum and
+maximum clock tree path. Their input setup and hold checks include the
+block's 5% on-chip variation and their clock-to-output arcs do not, so the
+top derates the block's delays by its own cell-delay derate and puts no
+check derate on the block. The models cover the functional mode only, and
+they keep no path exception with ``-to`` or ``-through``. Inside the block
+such exceptions bound internal paths only. The one at the ports limits the
+path from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` to one hclk
+period. It is given in the functional SDC, and the top must apply it.
+
+The layout folder, the views folder and the core period are the make
+variables ``FLOW_DIR``, ``VIEWS_DIR`` and ``CORE_CLK_PERIOD_PS``, so the
+views of the second stepping are written from its own database in the same
+way.
 
 11. Steppings
 =============
