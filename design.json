@@ -73,7 +73,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=registers +core_period_ns=1.6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,9 @@ then waits 64 more cycles for any extra response or free command.
 Tags are drawn from one pool for both ports. A tag is reused only after its
 response and any free command it owes have been taken, which is stricter
 than the interface needs. The random run with seed 1 uses a pool of 24 tags,
-so that tags return quickly.
+so that tags return quickly. A case can also give a command a chosen tag,
+which is then taken out of the pool, and the command waits while that tag
+is in use.
 
 1.3 Drivers and monitors
 ------------------------
@@ -106,7 +108,9 @@ change as commands execute.
 ----------------------
 
 ``core_clk`` runs at the period given by ``+period_ns`` (0.8333 ns in every
-run) and ``hclk`` at 2.5 ns, with a phase offset of 0.31 ns. Both resets are
+run) and ``hclk`` at 2.5 ns, with a phase offset of 0.31 ns. A run can set
+``+core_period_ns`` instead, which takes precedence, because the sign-off
+command appends ``+period_ns`` to every run. Both resets are
 asserted 1 ns into the run for 20 ns, so no output is judged before a reset
 has acted.
 
@@ -137,7 +141,8 @@ they cover are listed in the table below.
    ``+test=hazards``        Pairs on one fingerprint and on one bucket at     R5, R6,
                             distances 0 to 5, combining groups, free credit   model cases
                             stalls, a hot fingerprint beside a neighbour
-   ``+test=hotspot``        30% of commands increment one fingerprint         R6
+   ``+test=hotspot``        30% of commands increment one fingerprint, then   R6
+                            lookups and one hot fingerprint in each bank
    ``+test=errors``         Tag and record injections followed by every       R3, R7
                             opcode on the damaged and nearby fingerprints
    ``+test=backpressure``   Response and free ports held low under bursts,    R4, R13
@@ -151,6 +156,8 @@ they cover are listed in the table below.
    ``+test=random +seed=1`` Random traffic of all opcodes, illegal ones       All
    ``+test=random +seed=2`` included, random backpressure and register
                             accesses, one table clear
+   ``+test=registers``      The registers run with ``core_clk`` at 1.6 ns     Register
+   ``+core_period_ns=1.6``                                                    crossing
    ``+test=saturation``     About 2^20 increments of one fingerprint, then    Saturation
                             PINNED on every opcode
    ======================== ================================================= ==============
@@ -207,6 +214,16 @@ Further cases cover:
   follows each group.
 * Groups of four behind G while both response ports are held low, so that
   the group must collect its egress credits.
+* Groups of four increments of F with chosen tags, in every bank, behind
+  one increment each of G, H and K of the same bucket. G issues, and H and K
+  hold the two conflict queue entries ahead of the group, so the group
+  never stands alone at the head while it collects its members. A round
+  takes three entries, and three is prime to the eight entries of the
+  queue, so eight rounds place a group of four in every entry. The member
+  tags have bits 9:0 all zero in the first eight rounds and all one in the
+  next eight, with bits 11:10 giving the member's position. Each response
+  must carry its own member's tag (interface, section 2, and "One bank's
+  queues" in its table of outcomes).
 * Insert-or-increments of F into a full bucket behind an update of another
   fingerprint.
 * Twenty-eight updates of four fingerprints of one bucket, in an order that
@@ -239,7 +256,11 @@ as a plain line. It has no locked limit. The specification expects the hot
 bank to be offered 0.83 commands a cycle, below its limit of about one.
 Then 600 lookups are aimed at each bank in turn on both ports. A bank
 retires one lookup a cycle, and the run fails if one is accepted at fewer
-than 900 per 1,000 cycles.
+than 900 per 1,000 cycles. Last, 600 increments of one fingerprint are sent
+to each bank in turn on both ports. The interface (section 7) combines
+updates of one fingerprint so that they are accepted at about one a cycle
+like other commands aimed at one bank, and the run fails below 900 per
+1,000 cycles.
 
 2.5 Errors
 ----------
@@ -269,6 +290,11 @@ error counters are read after every case.
   increments on both ports in six cycles, which count it once.
 * With the scrub enable cleared, every lookup counts the error again until
   an increment writes the record back.
+* In every bank, a single-bit error in F is looked up, and an increment of G
+  in another bucket of the bank follows at distances 0 to 4 cycles, on the
+  other port or the same one. The update's booked edges hold the scrub back
+  for a cycle or more, but it must still be made (interface, section 4), so
+  a lookup of F 30 cycles later must not count the error again.
 * A double-bit error answered DATA_ERROR by eight back-to-back increments
   on both ports, by a group of three increments behind G, and by every
   opcode, each counted as uncorrectable.
@@ -320,11 +346,21 @@ cleared by a write of any value. INJECT armed and then written with its arm
 bit cleared must not inject. INJECT armed with a bank number equal to the
 bank count stays armed through writes in every bank, a second armed write
 replaces the fields of the first, and a table clear leaves the injection
-armed for the insert that follows. Sizes other than a word, byte addresses 1 to 3
-of a word, and unmapped addresses (0x01C, 0x020, 0x104, 0x800, 0xFFC) must
-answer ERROR and change nothing. A pipelined sequence writes and reads
+armed for the insert that follows. Sizes other than a word, byte addresses
+1 to 3 of a word, and unmapped addresses (0x01C, 0x020, 0x104, 0x800, 0xFFC)
+must answer ERROR and change nothing. A pipelined sequence writes and reads
 ENABLE back to back, reads an unmapped address between good accesses, and
 writes ENABLE with a halfword size.
+
+INJECT is also rewritten while an increment of F in the armed bank may be
+taking the old arm. The increment is sent 0 to 35 core cycles after the
+rewrite starts, so that the old arm's write falls before, on and after
+every edge around the rewrite's arrival in the core domain. The old arm
+flips a bit of the blank way beside F, which nothing reads, and the new one
+asks for a tag flip, which an increment cannot take. The rewrite replaces
+the armed fields (interface, section 5), so the new arm must read back
+armed whichever write took the old one. The insert of G that follows must
+take it, and a lookup of G must answer DATA_ERROR.
 
 2.9 Resets
 ----------
@@ -373,7 +409,19 @@ INJECT without its arm bit, illegal accesses and reads of every register.
 A table clear is written after the fifth phase. Every fingerprint is looked
 up at the end.
 
-2.11 Saturation
+2.11 Registers with a slow core clock
+-------------------------------------
+
+The registers run is repeated with ``+core_period_ns=1.6``. The interface
+(section 1) makes ``hclk`` asynchronous to ``core_clk``, so every register
+rule of section 2.8 must hold at any ratio of the two clocks, and the
+register bridge must hold the access word stable while its request crosses
+(specification, section 6.1). The core domain takes an access two to three
+core periods after the ``hclk`` edge that raised the request. At 0.8333 ns
+that falls before the next ``hclk`` edge, and at 1.6 ns always after it, so
+only this run checks that the address and data are held past that edge.
+
+2.12 Saturation
 ---------------
 
 A fingerprint is incremented on both ports in every cycle until its count
@@ -389,63 +437,104 @@ corrected, so the lookups that follow count nothing more.
 
 The results on the RTL, with the Verilator build of ``tb/run.sh`` and every
 run started from random flip-flop and memory contents, are given in the
-table below. The seconds are wall time on a loaded machine.
+table below. The seconds are wall time of one run at a time.
 
 .. table:: Results on the RTL
 
    ======================== ====== ======= ========= ===================================================
    Run                      Result Seconds Cycles    Figures and notes
    ======================== ====== ======= ========= ===================================================
-   ``+test=workload``       pass   1.0     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
+   ``+test=workload``       pass   0.8     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
                                                      window
    ``+test=latency``        pass   0.2     4,917     ``idle_latency_cycles 8``
-   ``+test=hazards``        pass   0.6     19,455    neighbour of a hot fingerprint waited at most 21
+   ``+test=hazards``        pass   0.8     21,889    neighbour of a hot fingerprint waited at most 21
                                                      cycles
-   ``+test=hotspot``        pass   0.5     12,669    1,422 commands per 1,000 cycles with 30% on one
-                                                     fingerprint; lookups to one bank 1,001
-   ``+test=errors``         pass   0.8     26,650    198 DATA_ERROR answers, counters exact
+   ``+test=hotspot``        pass   0.9     16,413    1,422 commands per 1,000 cycles with 30% on one
+                                                     fingerprint; lookups to one bank 1,001,
+                                                     increments of one fingerprint 1,001
+   ``+test=errors``         pass   1.1     35,996    198 DATA_ERROR answers, counters exact
    ``+test=backpressure``   pass   0.4     11,275    decrement storm 963 commands and 963 frees per
                                                      1,000 cycles
    ``+test=clear``          pass   0.2     5,133     two clears
-   ``+test=registers``      pass   0.2     4,057     longest wait 5 ``hclk`` cycles
-   ``+test=resets``         pass   0.6     14,566    a register write takes 7 ``hclk`` cycles
-   ``+test=random +seed=1`` pass   0.5     8,208     5,033 commands, one clear
-   ``+test=random +seed=2`` pass   0.5     8,157     4,812 commands, one clear
-   ``+test=saturation``     pass   39.3    1,049,635 saturated after 1,048,576 cycles, one update a
+   ``+test=registers``      pass   0.4     11,287    longest wait 5 ``hclk`` cycles
+   ``+test=resets``         pass   0.5     14,566    a register write takes 7 ``hclk`` cycles
+   ``+test=random +seed=1`` pass   0.3     8,208     5,033 commands, one clear
+   ``+test=random +seed=2`` pass   0.3     8,157     4,812 commands, one clear
+   ``+test=registers``      pass   0.4     9,592     longest wait 7 ``hclk`` cycles, core clock at
+   ``+core_period_ns=1.6``                           1.6 ns
+   ``+test=saturation``     pass   36.1    1,049,635 saturated after 1,048,576 cycles, one update a
                                                      cycle
    ======================== ====== ======= ========= ===================================================
 
-The eleven runs of the sign-off list take about 5 seconds together. The
-hotspot rate is below the two commands a cycle that the specification
-expects for 30% of the commands on one fingerprint (its bank is offered
-0.83 commands a cycle against a limit of about one). The rate has no locked
-limit, so the run passes, and the shortfall stands as an open point of the
-RTL.
+The twelve runs of the sign-off list take about 8 seconds together in the
+sign-off command's bench check. The hotspot rate is below the two commands a
+cycle that the specification expects for 30% of the commands on one
+fingerprint (its bank is offered 0.83 commands a cycle against a limit of
+about one). The rate has no locked limit, so the run passes, and the
+shortfall stands as an open point of the RTL.
 
-The sign-off command's coverage and mutant checks were run on this
-testbench with a trial configuration. Line and branch coverage passed,
-with four points left: the saturation branches of the modify stage, which
-only the saturation run reaches. Of the mutants, 24 of 30 drawn over all
-modules were caught (the bar is 85%) and the control draw passed. The six
-survivors are listed in the next table.
+The sign-off command's coverage check of 2026-12-24 (run ``cov_tb``) passed
+with 98.9% of lines (659 of 666) and 98.8% of branches (257 of 260). The
+points left are the saturation branches of the modify stage, which only
+the saturation run reaches.
+
+The mutant check of 2026-12-24 (run ``mut_tb``) caught 27 of the 30 mutants
+drawn over all modules, against a bar of 26, and 16 of the 20 drawn in
+control logic, against 14. The draw is the same as that of the first check,
+which caught 24 and 15. The cases added since then caught four more, as the
+next table shows.
+
+.. table:: Mutants caught by the added cases
+
+   ============================================== =================================================
+   Mutant                                         Caught by
+   ============================================== =================================================
+   Register index bit 1 inverted while the bridge Registers run with the core clock at 1.6 ns,
+   holds it                                       where the access is taken after the next ``hclk``
+                                                  edge and reads the wrong register
+   Stale-done filter of INJECT never set          Rewrites of INJECT around the old arm's write,
+                                                  after which the new arm is lost
+   Bit 0 of the fourth member's tag in conflict   Groups of four with chosen tags in every entry
+   queue entry 6 stuck at 1 (bank 4)              (here the hotspot run's hot increments failed
+                                                  first)
+   Scrub dropped when it cannot issue at once     Scrubs held back by an update of another bucket,
+   (bank 3, control draw)                         after which the error is counted again
+   ============================================== =================================================
+
+The seven survivors of both draws are listed in the next table. The rates
+quoted for the two booked-port mutants come from runs of the check's own
+build with that mutant on.
 
 .. table:: Surviving mutants
 
-   ============================================== ================================================
+   ============================================== =================================================
    Mutant                                         Why no run fails
-   ============================================== ================================================
-   Saturation compare stuck at 0 (bank 4)         Reached only by the saturation run
+   ============================================== =================================================
+   Saturation compare stuck at 0 (bank 4)         Reached only by the saturation run, which is not
+                                                  in the sign-off list
    Single-error select stuck at 1 in the SEC-DED  Changes data only where the answer is already
    correction (bank 1)                            DATA_ERROR
-   Booked-port rule always true (bank 4)          Sends more updates through the conflict queue;
-                                                  outcomes and the workload rate stay within limits
-   Stale-done filter of INJECT never set          Needs a write of INJECT in the cycle a bank
-                                                  reports its injection done
-   Bit 0 of the fourth member's tag in conflict   No run puts a group of four into that entry of
-   queue entry 6 stuck at 1 (bank 4)              bank 4 with an even tag
-   Register index bit 1 inverted while the bridge Not yet understood; the registers run reads every
-   holds it                                       register through the bridge
-   ============================================== ================================================
+   Booked-port rule always true (bank 4)          Every update that meets a booked edge joins the
+                                                  conflict queue, whatever its fingerprint. Each
+                                                  bucket keeps its order, and the rate does not
+                                                  fall (workload 1,981 against 1,978)
+   Booked-port rule inverted (bank 4, control     An update of an in-flight fingerprint waits a
+   draw)                                          cycle or two at the input queue head and then
+                                                  joins the conflict queue all the same. One hot
+                                                  fingerprint in bank 4 is still accepted at 998
+                                                  per 1,000 cycles
+   Free port register loaded only while           ``free_valid`` rises one cycle after
+   ``free_ready`` is high (control draw)          ``free_ready`` instead of at once. Every free
+                                                  command still leaves, and the interface has no
+                                                  rule that ``free_valid`` rises while
+                                                  ``free_ready`` is low
+   Injection flag set on every command issued     A lookup issued while an injection is armed is
+   while armed (bank 1, control draw)             treated as a carrier. It writes nothing, so it
+                                                  only holds later commands of its bucket in the
+                                                  conflict queue for a few cycles
+   Combine enable of member 0 in conflict queue   A combine never writes member 0, so the term is
+   entry 0 stuck at 0 (bank 0, control draw)      always 0, but the check's proof did not finish
+   ============================================== =================================================
 
 4. Limits of the testbench
 ==========================
@@ -465,6 +554,12 @@ The following points are not checked, or are checked only in part.
   define its outcome.
 * A command answered DATA_ERROR while two ways match one fingerprint is not
   made, because the interface leaves it open.
-* The hotspot rate has no limit in the bench, so a loss of rate for a hot
-  fingerprint is reported and not failed.
+* The hotspot rate with 30% of the commands on one fingerprint has no limit
+  in the bench, so its loss is reported and not failed. Only a hot
+  fingerprint alone in its bank is held to 900 per 1,000 cycles.
+* The register crossing runs at two ratios of the clocks only, with
+  ``core_clk`` at 0.8333 ns and at 1.6 ns.
+* No rule of the interface makes ``free_valid`` or ``rspN_valid`` rise while
+  the port's ready is low, so a port that waits for ready before offering
+  is not failed.
 * Scan shift is not simulated here.

@@ -47,9 +47,12 @@ module refcount_tracker_tb;
   logic core_rst_n     = 1'b1;
   logic hresetn        = 1'b1;
 
+  // +core_period_ns overrides +period_ns, which the sign-off command always
+  // appends, so that one run can slow the core against hclk
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.8333;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns))
+      if (!$value$plusargs("period_ns=%f", core_period_ns))
+        core_period_ns = 0.8333;
     forever begin
       #(core_period_ns / 2.0);
       core_clk = ~core_clk;
@@ -175,8 +178,10 @@ module refcount_tracker_tb;
   // Command ports
   // ==========================================================================
 
+  // A slot with fixed_tag set keeps the tag in its word instead of drawing one
   typedef struct packed {
     logic     valid;
+    logic     fixed_tag;
     command_t word;
   } slot_t;
 
@@ -250,6 +255,19 @@ module refcount_tracker_tb;
     return word;
   endfunction
 
+  // Takes one given tag out of the pool, or gives -1 while it is in use
+  function automatic int take_chosen_tag(int tag);
+    if (board.tag_busy[tag])
+      return -1;
+    foreach (board.tag_pool[i])
+      if (board.tag_pool[i] == tag) begin
+        board.tag_pool.delete(i);
+        board.tag_busy[tag] = 1;
+        return tag;
+      end
+    return -1;
+  endfunction
+
   // Idle ports carry noise, so that a design reading them without valid fails
   function automatic void drive_core_inputs();
     slot_t slot;
@@ -269,7 +287,7 @@ module refcount_tracker_tb;
           if (!slot.valid) begin
             void'(port_queue[p].pop_front());
           end else begin
-            tag = board.take_tag();
+            tag = slot.fixed_tag ? take_chosen_tag(int'(slot.word.tag)) : board.take_tag();
             if (tag >= 0) begin
               void'(port_queue[p].pop_front());
               presented[p]     = slot.word;
@@ -429,6 +447,7 @@ module refcount_tracker_tb;
   function automatic slot_t make_slot(logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint);
     slot_t slot;
     slot.valid              = 1;
+    slot.fixed_tag          = 0;
     slot.word.opcode        = opcode;
     slot.word.fingerprint   = fingerprint;
     slot.word.extent        = {random32(), random32()};
@@ -491,6 +510,15 @@ module refcount_tracker_tb;
 
   function automatic void send(int port, logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint);
     port_queue[port].push_back(make_slot(opcode, fingerprint));
+  endfunction
+
+  function automatic void send_tagged(int port, logic [3:0] opcode, logic [FINGERPRINT_BITS-1:0] fingerprint,
+                                      logic [TAG_BITS-1:0] tag);
+    slot_t slot;
+    slot = make_slot(opcode, fingerprint);
+    slot.fixed_tag = 1;
+    slot.word.tag  = tag;
+    port_queue[port].push_back(slot);
   endfunction
 
   function automatic void idle(int port, int count);
@@ -1092,7 +1120,46 @@ module refcount_tracker_tb;
         wait_quiet();
       end
 
+    tagged_groups();
     model_cases();
+  endtask
+
+  // Groups of four increments of F with chosen tags, behind an update of G
+  // and one each of H and K in the bucket. H and K hold the two entries ahead
+  // of the group, so that it never stands alone at the head while it collects
+  // members. Each round takes three entries, and three is prime to the queue
+  // depth, so eight rounds put a group into every entry. The member tags have
+  // bits 9:0 all zero in the first eight rounds and all one in the next.
+  task automatic tagged_groups();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [FINGERPRINT_BITS-1:0] h;
+    logic [FINGERPRINT_BITS-1:0] k;
+    logic [TAG_BITS-1:0]         pattern;
+    for (int b = 0; b < banks; b++) begin
+      f = make_fingerprint(b, 250);
+      g = make_fingerprint(b, 250);
+      h = make_fingerprint(b, 250);
+      k = make_fingerprint(b, 250);
+      prepare(g, 1);
+      prepare(h, 1);
+      prepare(k, 1);
+      prepare(f, 1);
+      wait_quiet();
+      for (int round = 0; round < 16; round++) begin
+        send_tagged(0, OP_INCREMENT, g, 12'h555);
+        send_tagged(1, OP_INCREMENT, h, 12'h2AA);
+        send_tagged(0, OP_INCREMENT, k, 12'h0F0);
+        for (int m = 0; m < 4; m++) begin
+          pattern = TAG_BITS'(m) << 10;
+          send_tagged((m + 1) % 2, OP_INCREMENT, f, round < 8 ? pattern : ~pattern);
+        end
+        align();
+        wait_quiet();
+      end
+      send(0, OP_LOOKUP, f);
+      wait_quiet();
+    end
   endtask
 
   // Cases from the protocol and pipeline models: runs of updates one cycle
@@ -1185,6 +1252,27 @@ module refcount_tracker_tb;
       $display("hotspot: lookups to bank %0d alone at %0d per 1000 cycles", b, rate);
       if (rate < 900)
         fail($sformatf("lookups to bank %0d alone at %0d per 1000 cycles, not about one a cycle", b, rate));
+      wait_quiet();
+    end
+
+    // Increments of one fingerprint per bank on both ports, which combine
+    // and so are also accepted at about one a cycle
+    for (int b = 0; b < banks; b++) begin
+      logic [FINGERPRINT_BITS-1:0] hot;
+      int rate;
+      hot = make_fingerprint(b, below(256));
+      send(0, OP_INSERT, hot);
+      wait_quiet();
+      start_accepted = board.accepted;
+      start_cycle    = cycle;
+      for (int i = 0; i < 600; i++)
+        send(i % 2, OP_INCREMENT, hot);
+      wait_sent();
+      rate = int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle));
+      $display("hotspot: increments of one fingerprint in bank %0d at %0d per 1000 cycles", b, rate);
+      if (rate < 900)
+        fail($sformatf("increments of one fingerprint in bank %0d at %0d per 1000 cycles, not about one a cycle",
+                       b, rate));
       wait_quiet();
     end
   endtask
@@ -1347,6 +1435,29 @@ module refcount_tracker_tb;
     spaced(OP_LOOKUP, f, 2);
     check_counters();
     reg_write(REG_ENABLE, 32'h7);
+
+    // A scrub held back by an update of another bucket of the bank must still
+    // be made, so a lookup 30 cycles later counts nothing more
+    for (int b = 0; b < banks; b++) begin
+      g = make_fingerprint(b, 255);
+      prepare(g, 1);
+      for (int distance = 0; distance <= 4; distance++)
+        for (int across = 0; across < 2; across++) begin
+          if (distance == 0 && across == 0)
+            continue;
+          error_bucket++;
+          f = error_fingerprint(b);
+          prepare(f, 1);
+          arm_injection(1, 0, b, 11 + 5 * distance);
+          send(0, OP_INCREMENT, f);
+          expect_after_injection();
+          pair(OP_LOOKUP, f, OP_INCREMENT, g, distance, across == 1);
+          wait_quiet();
+          wait_cycles(30);
+          spaced(OP_LOOKUP, f, 1);
+          reg_check(REG_CORRECTED);
+        end
+    end
 
     // A double-bit error stays uncorrectable through the bypass and combining
     error_bucket++;
@@ -1534,6 +1645,58 @@ module refcount_tracker_tb;
   // Run: registers
   // ==========================================================================
 
+  // A fingerprint of a bucket whose four ways are all blank in the model
+  function automatic logic [FINGERPRINT_BITS-1:0] blank_bucket_fingerprint(int bank);
+    int bucket;
+    bit blank;
+    do begin
+      bucket = below(256);
+      blank  = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (model.table_ways[bank][bucket][w] != '0)
+          blank = 0;
+    end while (!blank);
+    return make_fingerprint(bank, bucket);
+  endfunction
+
+  // INJECT rewritten while an increment of F in its bank may be taking the
+  // old arm, with the increment sent 0 to 35 core cycles after the rewrite
+  // starts. The old arm flips a bit of the blank way beside F, which nothing
+  // reads, and the new one asks for a tag flip, which an increment cannot
+  // take. The new arm must stay armed whichever write took the old one, and
+  // the insert of G that follows takes it.
+  task automatic inject_rewrites();
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [31:0] rewrite;
+    logic [31:0] unused;
+    int result;
+    int bank;
+    for (int offset = 0; offset < 36; offset++) begin
+      bank = offset % banks;
+      f = blank_bucket_fingerprint(bank);
+      prepare(f, 1);
+      wait_quiet();
+      g = blank_bucket_fingerprint(bank);
+      arm_injection(1, 0, bank, 100);
+      rewrite = 32'(offset % 3) << 8 | 32'(bank) << 4 | 32'h1;
+      idle(0, offset);
+      send(0, OP_INCREMENT, f);
+      u_ahb.access(1, REG_INJECT, rewrite, SIZE_WORD, unused, result);
+      if (result != AHB_OKAY)
+        fail($sformatf("rewrite of INJECT answered %0d", result));
+      else
+        register_written(REG_INJECT, rewrite);
+      wait_quiet();
+      reg_check(REG_INJECT);
+      send(0, OP_INSERT, g);
+      expect_after_injection();
+      spaced(OP_LOOKUP, g, 1);
+      spaced(OP_LOOKUP, f, 1);
+    end
+    check_counters();
+  endtask
+
   task automatic test_registers();
     logic [FINGERPRINT_BITS-1:0] f;
     logic [11:0] addresses [7];
@@ -1627,6 +1790,8 @@ module refcount_tracker_tb;
     expect_after_injection();
     spaced(OP_LOOKUP, f, 2);
     check_counters();
+
+    inject_rewrites();
 
     // Illegal sizes, misaligned and unmapped addresses answer ERROR
     for (int size = 0; size < 8; size++)

@@ -39,6 +39,7 @@ runs=(
   "+test=resets"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=registers +core_period_ns=1.6"
   "+test=saturation"
 )
 
