@@ -105,14 +105,18 @@ set_output_delay {*}$host_reference -max [expr {0.50 * $host_period}] $host_outp
 set_output_delay {*}$host_reference -min 0                            $host_outputs
 
 # Scan ports, south edge: chains 0 to 7 shift on core_clk and chain 8 on hclk.
-# They carry nothing in this mode, so they are clocked only to leave no
-# endpoint unconstrained, and take no share of the period outside the block.
+# They are quiet in this mode, and get the budget of the other south-edge
+# ports so that the tester's side keeps 40% of the period.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core_reference 0 $core_scan_inputs
-set_output_delay {*}$core_reference 0 $core_scan_outputs
-set_input_delay  {*}$host_reference 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$host_reference 0 [get_ports {scan_out[8]}]
+set_input_delay  {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0                            $core_scan_inputs
+set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_reference -min 0                            $core_scan_outputs
+set_input_delay  {*}$host_reference -max [expr {0.40 * $host_period}] [get_ports {scan_in[8]}]
+set_input_delay  {*}$host_reference -min 0                            [get_ports {scan_in[8]}]
+set_output_delay {*}$host_reference -max [expr {0.40 * $host_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$host_reference -min 0                            [get_ports {scan_out[8]}]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

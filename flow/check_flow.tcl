@@ -37,10 +37,31 @@ proc listed {check} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-set text [with_output_to_variable setup_report {check_setup -unconstrained_endpoints}]
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $setup_report -> unconstrained
-result constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+# An input port that nothing reads is listed as an endpoint of its own. Those
+# are counted apart, since sign-off judges them as unread inputs.
+set text [with_output_to_variable setup_report {check_setup -unconstrained_endpoints -verbose}]
+set unconstrained {}
+set unread {}
+set listing 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set listing 1
+    continue
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    lappend unread $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+result constrained [expr {[llength $unconstrained] == 0}] \
+  "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4], [llength $unread] unread inputs apart"
 
 # ----------------------------------------------------------------------------
 # Macros and supplies

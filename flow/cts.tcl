@@ -39,9 +39,25 @@ foreach inst [$block getInsts] {
 # The macros' clock pins are built early, which gives the decode stage that
 # time and meets the macros' input hold without hold buffers
 set_clock_latency -$macro_clock_lead $macro_pins
+
+# The registers that the command inputs reach through the bank select and the
+# credit check are built late. Those paths are the longest from any port, and
+# the paths that start at these registers have over 150 ps to spare.
+set late_pins {}
+foreach pattern $late_clock_registers {
+  foreach cell [get_cells $pattern] {
+    lappend late_pins [get_pins [get_full_name $cell]/CLK]
+  }
+}
+if {[llength $late_pins] == 0} {
+  error "no register matches $late_clock_registers"
+}
+set_clock_latency $late_clock_delay $late_pins
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance {*}$::env(CTS_ARGS)
 unset_clock_latency $macro_pins
+unset_clock_latency $late_pins
 set_propagated_clock [all_clocks]
 source [file join $flow_dir scan_reorder.tcl]
 estimate_parasitics -placement

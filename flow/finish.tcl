@@ -26,6 +26,8 @@ write_sdc     $results_dir/6_final.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
 read_spef  $results_dir/6_final.spef
+reload_constraints 0
+read_spef  $results_dir/6_final.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -22,6 +22,8 @@ global_route -congestion_report_file $results_dir/congestion.rpt
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+reload_constraints
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells

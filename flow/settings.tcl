@@ -170,6 +170,10 @@ set clock_buffer_distance 100
 set macro_clock_lead      50
 set macro_gate_cell       ICGx4_ASAP7_75t_R
 
+# Registers behind the command ports' credit check run this much late
+set late_clock_registers  {u_command_ingress*.ready_q* u_command_ingress*.credits*}
+set late_clock_delay      25
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -180,6 +184,10 @@ set setup_margin 30
 set hold_margin  4
 set slew_margin  10
 set cap_margin   10
+
+# The closing ECO on extracted wires keeps this much setup in hand (ps),
+# because the flow's extraction and sign-off's differ by a few ps
+set eco_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -214,4 +222,20 @@ proc load_stage {odb_file {scan_enable_free 1}} {
   }
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+  # Options of the router's own repair, kept with the tool
+  if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+    source $::env(FLOW_TOOL_OPTIONS)
+  }
+}
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC takes when it is read. After the tree it is read again once wires are
+# estimated or extracted, or the budgets keep the arrival of an earlier stage.
+proc reload_constraints {{scan_enable_free 1}} {
+  read_sdc $::env(DESIGN_SDC)
+  if {$scan_enable_free} {
+    unset_case_analysis [get_ports $::scan_enable]
+  }
+  set_propagated_clock [all_clocks]
 }

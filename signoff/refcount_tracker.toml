@@ -2,7 +2,7 @@
 # refcount_tracker.toml    Sign-off configuration of the 1.20 GHz base
 # ----------------------------------------------------------------------------
 
-include = "signoff/refcount_tracker.limits.toml"
+include = ["signoff/refcount_tracker.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [vars]

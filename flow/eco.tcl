@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Closing timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+load_stage $results_dir/5_2_route.odb
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+# The budgets are read again on extracted wires, and the SPEF again after
+# them, because a load set after the SPEF is timed wrongly until then
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_route.spef
+read_spef  $results_dir/5_2_route.spef
+reload_constraints
+read_spef  $results_dir/5_2_route.spef
+
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only the nets whose pins change are routed anew
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -output_drc $results_dir/route_drc.rpt
+global_connect
+check_antennas -report_file $results_dir/antenna.rpt
+
+write_db      $results_dir/5_route.odb
+write_def     $results_dir/5_route.def
+write_verilog -remove_cells $tap_cell $results_dir/5_route.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_route.spef
+read_spef  $results_dir/5_route.spef
+puts "After the ECO"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
