@@ -13,15 +13,15 @@ FLOW_SDC     ?= constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_CPUS    ?= 0-$(shell echo $$(($(FLOW_THREADS) - 1)))
 
-# laypnr's tree builder turns the latency set on the macros' clock pins into
-# real skew only with this option. Another tool names its own.
+# laypnr's tree builder turns the latency set on register and macro clock
+# pins into real skew only with this option. Another tool names its own.
 CTS_ARGS ?= -latency_as_skew
 
 LAYPNR   := taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -no_splash -exit
 FLOW_ENV := FLOW_RESULTS=$(FLOW_DIR) DESIGN_NETLIST=$(FLOW_NETLIST) DESIGN_SDC=$(FLOW_SDC) \
-            CTS_ARGS="$(CTS_ARGS)"
+            CTS_ARGS="$(CTS_ARGS)" FLOW_TOOL_OPTIONS=tools/flow_options.tcl
 
-.PHONY: floorplan place cts global-route route final gds picture flow check-floorplan check-flow flow-force
+.PHONY: floorplan place cts global-route detail-route eco route final gds picture flow check-floorplan check-flow flow-force
 
 # ----------------------------------------------------------------------------
 # Content sums
@@ -38,13 +38,14 @@ endef
 
 flow-force: ;
 
-FLOW_COMMON := flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/flow_options.tcl
 
 $(eval $(call stage_sum,2_floorplan,$(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,))
 $(eval $(call stage_sum,3_place,$(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,))
 $(eval $(call stage_sum,4_cts,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl,$(CTS_ARGS)))
 $(eval $(call stage_sum,5_1_global_route,$(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl,))
-$(eval $(call stage_sum,5_route,$(FLOW_DIR)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,))
+$(eval $(call stage_sum,5_2_route,$(FLOW_DIR)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,))
+$(eval $(call stage_sum,5_route,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl,))
 $(eval $(call stage_sum,6_final,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl,))
 
 # ----------------------------------------------------------------------------
@@ -70,8 +71,12 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sum
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.sum
 	$(call stage_run,flow/global_route.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sum
 	$(call stage_run,flow/route.tcl)
+
+# The closing ECO repairs the last misses on extracted wires
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
+	$(call stage_run,flow/eco.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call stage_run,flow/finish.tcl)
@@ -88,6 +93,8 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global_route.odb
+detail-route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_route.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.odb
 flow: gds picture
@@ -120,6 +127,9 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 check-floorplan: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/5_route.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --placed $(FLOW_DIR)/3_place.def --routed $(FLOW_DIR)/5_route.def
+	@cmp -s $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml \
+	  && echo "PASS power sources  signoff/power_sources.toml equals the grid's" \
+	  || { echo "FAIL power sources  signoff/power_sources.toml differs from $(FLOW_DIR)/power_sources.toml"; exit 1; }
 
 # laypnr words a query of the SDC that finds nothing as a warning with
 # "not found", and each of them fails the check

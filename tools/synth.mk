@@ -28,11 +28,23 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth equivalence
+.PHONY: synth synth-force equivalence
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(wildcard design.json)
+# The sum file changes only with the content of the inputs, so a touched but
+# unchanged RTL file does not start synthesis again. Of design.json only the
+# file list counts, since the bench's part of it changes more often.
+SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+
+$(SYNTH_DIR).sum: $(SYNTH_INPUTS) synth-force
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(SYNTH_INPUTS) && echo "$(RTL_FILES)" && echo "$(SLOW_LIBS)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth-force: ;
+
+$(SYNTH_NETLIST): $(SYNTH_DIR).sum
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
