@@ -5,6 +5,9 @@
 include = ["signoff/refcount_tracker.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# About 145,000 placed cells: every tool gets three times its time-out
+patience = 3
+
 [vars]
 layout = "build/flow"
 netlist = "build/synth"
