@@ -105,6 +105,18 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
 # ----------------------------------------------------------------------------
+# Scan port budgets, 40% of the period of the chain's clock in each mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
