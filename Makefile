@@ -20,6 +20,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/poppy.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -49,8 +50,17 @@ vt-mix: $(BUILD)/flow/6_final.odb
 early: $(BUILD)/flow/3_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-signoff: final
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full
+# The whole sign-off run, then the project's own checks of the final layout.
+# Every check runs even after one has failed, and any failure fails the target.
+OWN_CHECKS := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck
+
+signoff: gds picture views
+	@status=0; \
+	signoff run $(SIGNOFF) -j 4 --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci:
 	bash .ci/run
