@@ -12,7 +12,7 @@ CHECKS_DIR    := $(BUILD)/checks
 .PHONY: scan-shift clock-report
 
 # ----------------------------------------------------------------------------
-# Scan shift simulation (Verilator)
+# Scan shift simulation (Poppy)
 # ----------------------------------------------------------------------------
 
 # NETLIST also names the equivalence check's netlist, so only a value given
@@ -25,9 +25,14 @@ endif
 SCAN_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 SCAN_DIR    ?= $(BUILD)/scan_shift
 
+# Four states, so every flip-flop and memory word starts at X. The netlist
+# and the cell models carry no timescale and take 1ns/1ps.
+SCAN_SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+                  --timescale 1ns/1ps --seed 1 --top scan_shift_tb
+
 # The check reads the flow's results and never rebuilds them
 scan-shift:
-	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_DIR) JOBS=$(CHECK_THREADS) \
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_DIR) SIMULATOR="$(SCAN_SIMULATOR)" \
 	  taskset -c $(CHECK_CPUS) bash scripts/scan_shift/run.sh
 
 # ----------------------------------------------------------------------------

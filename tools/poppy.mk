@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# poppy.mk    Four-state reset simulation in Poppy
+# poppy.mk    Testbench and four-state reset check in Poppy
 # ----------------------------------------------------------------------------
 
 TOP   ?= refcount_tracker
@@ -26,7 +26,60 @@ XCHECK_BENCH := tb/reset_xcheck_tb.sv
 XCHECK_TOP   := reset_xcheck_tb
 XCHECK_LIMIT := 600
 
-.PHONY: reset-xcheck reset-xcheck-mutant
+.PHONY: bench-poppy reset-xcheck reset-xcheck-mutant
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+BENCH_DIR    := $(POPPY_DIR)/bench
+BENCH_LIMIT  := 300
+BENCH_TOP    ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_PERIOD ?= $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"])' 2>/dev/null)
+BENCH_LISTED := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# Every run of tb/run.sh, the saturation run included, is taken from its list
+# so that the two never part. Each run goes twice: in four states with the
+# design starting at X, and with the design in two states from random
+# flip-flop and memory contents, as the Verilator build starts it.
+bench-poppy:
+	@test -n "$(POPPY_RTL)" && test -n "$(BENCH_FILES)" && test -n "$(BENCH_TOP)" \
+	  || { echo "FAIL bench-poppy  design.json lists no RTL or bench files"; exit 1; }
+	@test -n "$(POPPY_TIMESCALE)" && test -n "$(BENCH_PERIOD)" \
+	  || { echo "FAIL bench-poppy  design.json gives no bench timescale or core_clk period"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(POPPY_RTL) $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	@sed -n '/^runs=($$/,/^)$$/{s/^ *"\(.*\)"$$/\1/p}' tb/run.sh > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "FAIL bench-poppy  no runs found in tb/run.sh"; exit 1; }
+	@$(BENCH_LISTED) > $(BENCH_DIR)/listed.txt || { echo "FAIL bench-poppy  no bench runs in design.json"; exit 1; }
+	@while read -r run; do \
+	  grep -qxF -e "$$run" $(BENCH_DIR)/runs.txt || { echo "FAIL bench-poppy  '$$run' of design.json is not run by tb/run.sh"; exit 1; }; \
+	done < $(BENCH_DIR)/listed.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  for start in unknown random; do \
+	    state=""; \
+	    [ $$start = random ] && state="--two-state=random:$(POPPY_SEED) --two-state-module $(TOP)"; \
+	    log=$(BENCH_DIR)/$$name.$$start.log; \
+	    begin=$$(date +%s.%N); \
+	    timeout $(BENCH_LIMIT) $(POPPY) $$state -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP) \
+	      $$run +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	    notes=$$(grep -h -e '^FIGURE' -e 'rate' $$log | tr '\n' ' '); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	       && ! grep -q -e 'BENCH FAIL' -e 'BENCH ERROR' -e '^ERROR' -e '^FATAL' -e 'poppy: error' $$log; then \
+	      verdict=pass; passed=$$((passed + 1)); \
+	    else \
+	      verdict=FAIL; failed=$$((failed + 1)); notes="exit $$status, see $$log"; \
+	    fi; \
+	    printf '%-34s %-7s %-4s %6.1f s  %s\n' "$$name" $$start $$verdict $$seconds "$$notes"; \
+	  done; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed, logs in $(BENCH_DIR)"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # ----------------------------------------------------------------------------
 # Reset check
