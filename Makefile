@@ -9,7 +9,7 @@ THREADS    ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench synth floorplan place cts route final flow early signoff ci views check-floorplan vt-mix clean
+.PHONY: all model bench bench-verilator synth floorplan place cts route final flow early signoff ci views check-floorplan vt-mix clean
 all: flow
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,10 @@ model:
 # Testbench on the RTL
 # ----------------------------------------------------------------------------
 
-bench:
+bench: bench-poppy
+
+# Verilator build of the same runs, which the sign-off command also uses
+bench-verilator:
 	bash tb/run.sh
 
 # ----------------------------------------------------------------------------

@@ -9,14 +9,18 @@ cd "$(dirname "$0")/../.."
 netlist=${NETLIST:-build/flow/6_final.v}
 chains=${CHAINS:-build/flow/scan_chains.txt}
 build=${SCAN_BUILD:-build/scan_shift}
-jobs=${JOBS:-4}
 seed=${SEED:-1}
+limit=${SCAN_LIMIT:-900}
 export TMPDIR=/tmp
 
 fail() {
   echo "SCAN SHIFT FAIL: $*"
   exit 1
 }
+
+# The simulator command takes the sources in a file list (-f) and the
+# plusargs, and elaborates scan_shift_tb as its top
+[ -n "${SIMULATOR:-}" ] || fail "no simulator command in SIMULATOR"
 
 for file in "$netlist" "$chains" flow/settings.tcl constraints/scan_shift.sdc \
   sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv; do
@@ -67,30 +71,16 @@ grep '^FAIL' "$build/trace.log" | head -10
 # Simulation
 # ----------------------------------------------------------------------------
 
-# The netlist runs without timing, from random flip-flop and memory contents.
-# Its C++ is compiled without optimization, which takes a minute where the
-# default takes hours, and the shift still runs in seconds. The model is
-# built again only when its sources change.
-sources="$models $netlist scripts/scan_shift/scan_shift_tb.sv"
-sha256sum $sources | sed 's/ .*//' > "$build/sources.sum"
-if [ -x "$build/obj/Vscan_shift_tb" ] && cmp -s "$build/sources.sum" "$build/obj/sources.sum"; then
-  echo "Simulation model up to date"
-elif ! verilator --binary --timing --no-sched-zero-delay -j "$jobs" --timescale 1ns/1ps \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-  --top-module scan_shift_tb -Mdir "$build/obj" \
-  $sources > "$build/build.log" 2>&1; then
-  fail "build failed, see $build/build.log"
-else
-  cp "$build/sources.sum" "$build/obj/sources.sum"
-fi
-built=$SECONDS
-
-"$build/obj/Vscan_shift_tb" +chains="$build/chains.txt" +seed="$seed" +period_ns="$period_ns" \
-  +verilator+rand+reset+2 +verilator+seed+"$seed" > "$build/shift.log" 2>&1
+# The netlist runs without timing. Bits are compared with !==, so an
+# unknown that reaches a scan output in place of a pattern bit fails.
+printf '%s\n' $models "$netlist" scripts/scan_shift/scan_shift_tb.sv > "$build/sources.f"
+traced=$SECONDS
+timeout "$limit" $SIMULATOR -f "$build/sources.f" \
+  +chains="$build/chains.txt" +seed="$seed" +period_ns="$period_ns" < /dev/null > "$build/shift.log" 2>&1
 sim_status=$?
 grep -v '^- ' "$build/shift.log"
-echo "Models, trace and build $((built - start)) s, shift $((SECONDS - built)) s"
+[ "$sim_status" -eq 124 ] && echo "SCAN SHIFT FAIL: the simulation ran past $limit s"
+echo "Models and trace $((traced - start)) s, simulation $((SECONDS - traced)) s"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -213,10 +213,10 @@ module scan_shift_tb;
     total = 0;
     $display("Shift period %0.1f ns, scan_en 1, resets asserted for the first %0d edges, seed %0d",
              period_ns, pattern_bits / 2, seed);
-    $display("%-6s %-9s %7s %7s %8s %10s %14s", "chain", "clock", "length", "shifted", "compared",
+    $display("%5s %9s %7s %7s %8s %10s %14s", "chain", "clock", "length", "shifted", "compared",
              "mismatches", "first mismatch");
     foreach (pattern[chain]) begin
-      $display("%-6d %-9s %7d %7d %8d %10d %14s", chain, chain_clock[chain], chain_length[chain],
+      $display("%5d %9s %7d %7d %8d %10d %14s", chain, chain_clock[chain], chain_length[chain],
                pattern_bits, compared[chain], mismatches[chain],
                (first_mismatch[chain] < 0) ? "-" : $sformatf("edge %0d", first_mismatch[chain]));
       total += mismatches[chain];
