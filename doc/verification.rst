@@ -31,6 +31,11 @@ The bench is built from the files in the table below.
    ``tb/run.sh``                  Build with Verilator and run every run
    ============================== ================================================
 
+``make bench`` runs every run in the simulator twice, once from X and once
+from random flip-flop and memory contents, and passes only if each ends
+with ``BENCH PASS``. ``make bench-verilator`` runs ``tb/run.sh``, the build
+that the sign-off command's bench check also uses.
+
 1.1 Reference model
 -------------------
 
@@ -437,7 +442,9 @@ corrected, so the lookups that follow count nothing more.
 
 The results on the RTL, with the Verilator build of ``tb/run.sh`` and every
 run started from random flip-flop and memory contents, are given in the
-table below. The seconds are wall time of one run at a time.
+table below. The seconds are wall time of one run at a time. In the
+simulator (``make bench``) all 26 runs pass in 26 seconds, and the workload
+run gives 1,977 commands per 1,000 cycles.
 
 .. table:: Results on the RTL
 
@@ -562,4 +569,84 @@ The following points are not checked, or are checked only in part.
 * No rule of the interface makes ``free_valid`` or ``rspN_valid`` rise while
   the port's ready is low, so a port that waits for ready before offering
   is not failed.
-* Scan shift is not simulated here.
+* Scan shift is simulated on the final netlist only (section 6).
+
+5. Four-state reset check
+=========================
+
+``make reset-xcheck`` runs a short bench (``tb/reset_xcheck_tb.sv``) on the
+RTL in the simulator's four-state mode. Every input, the clocks and resets
+included, starts at X. Both resets are asserted together for 10 ns, the
+minimum length of the interface, and released. While they are asserted only
+``scan_en``, ``ahb_hsel`` and ``ahb_htrans`` are driven, and command,
+address and write data stay X whenever no valid qualifies them.
+
+The bench then reads ID in the first ``hclk`` cycle after release, waits for
+the table clear, reads ID and ENABLE, and sends two pairs of commands to one
+bank on the same edge. It fails if any control output (every ``*_valid``
+and ``*_ready``, ``ahb_hreadyout`` and ``ahb_hresp``) is X or Z at a rising
+edge after release, or any data output while its valid is high. During
+reset it also checks that the handshake outputs are low, ``ahb_hreadyout``
+is 1 and ``ahb_hresp`` is 0.
+
+The results on the RTL are given in the table below.
+
+.. table:: Four-state reset check
+
+   ================================= ==========================================
+   Item                              Result
+   ================================= ==========================================
+   Cycles checked after release      584 ``core_clk``, 195 ``hclk``
+   Unknown samples                   0
+   First ID read                     OKAY, 0x52060100, after 7 wait states
+   Command ports ready               274 core cycles after release (limit 300)
+   Commands                          INSERTED, HIT, HIT and FREED, with the
+                                     free command's extent and tag
+   ================================= ==========================================
+
+``make reset-xcheck-mutant`` runs the same bench on a copy of
+``rtl/command_ingress.sv`` whose credit reset is removed, and passes only if
+the bench fails. The bench reports ``cmd0_ready`` and ``cmd1_ready`` unknown
+at core cycle 274, and 14 findings in all.
+
+The check is an RTL simulation, in which an X condition takes the else
+branch, so an unknown can be hidden where an ``if`` tests it. No four-state
+simulation of the netlist is made. Only the two resets together are tested,
+and only one bank carries traffic.
+
+6. Scan shift simulation
+========================
+
+``make scan-shift`` shifts a random pattern through every chain of the final
+netlist (``build/flow/6_final.v``) in the simulator, with ``scan_en`` high
+and both clocks at the 10 ns shift period. The cell models are written from
+the kit's Liberty at run time, and every flip-flop and memory word starts at
+X. A script first traces each chain on the netlist from its ``scan_in`` to
+its ``scan_out``, counts the inversions (each ``SDFHx1`` inverts, as do
+inverters on the links) and compares the chain with the list that the
+stitching wrote. The pattern is twice the longest chain plus 256 bits, and
+every bit that leaves a chain after its length is compared with the bit
+that entered. The 17 flip-flops with an asynchronous reset (the reset and
+bridge synchronizer stages and the five handshake output registers) are on
+no chain.
+
+The result on the routed database of run 004 is given in the table below.
+
+.. table:: Scan shift on the final netlist
+
+   ============== ========== ======== ============ ===========
+   Chains         Clock      Length   Bits shifted Mismatches
+   ============== ========== ======== ============ ===========
+   0, 1, 3, 4, 6  core_clk   4,533    9,324        0
+   2, 5, 7        core_clk   4,534    9,324        0
+   8              hclk       63       9,324        0
+   ============== ========== ======== ============ ===========
+
+A copy of the netlist with the scan inputs of two flip-flops of chain 3
+swapped fails both the trace (2,000 scan flip-flops on no chain) and the
+shift (4,701 wrong bits). The simulation has no delays, so hold on the shift
+paths is left to static timing in the scan-shift mode. The chain list keeps
+only each chain's first and last flip-flop, and the reorder after the clock
+tree changes the last flip-flop of six chains, which the trace reports as a
+note. A swap of links between two chains of equal length would therefore
+pass the trace, though not the shift if the inversions differ.
