@@ -484,14 +484,44 @@ stages. Each clock gate (``ICGx1``) has its test enable on ``scan_en``.
 
 .. table:: Scan chains
 
-   ============= ========== ====== ===============================
-   Ports         Domain     Chains Flip-flops per chain (estimate)
-   ============= ========== ====== ===============================
-   scan_in[7:0]  core_clk   8      about 4,100
-   scan_in[8]    hclk       1      a few hundred
-   ============= ========== ====== ===============================
+   ============= ========== ====== ============= =======================
+   Ports         Domain     Chains Flip-flops    Flip-flops per chain,
+                                   per chain     run 004
+                                   (estimate)
+   ============= ========== ====== ============= =======================
+   scan_in[7:0]  core_clk   8      about 4,100   4,533 or 4,534
+   scan_in[8]    hclk       1      a few hundred 63
+   ============= ========== ====== ============= =======================
 
-At 100 MHz a pattern takes about 41 us to shift.
+At 100 MHz a pattern takes about 45 us to shift.
+
+6.5 Clock trees
+---------------
+
+The ``core_clk`` tree is built from its pin at the middle of the south edge
+across the six tiles, and ``hclk`` has a tree of its own for the AHB slave
+and the bridge's host side. The scan-shift mode uses the same trees. Two
+groups of sinks are built off the mean arrival on purpose, as the next
+table shows.
+
+.. table:: Planned clock offsets
+
+   ================================= ======== ===================================
+   Sinks                             Offset   Reason
+   ================================= ======== ===================================
+   Macro clock pins                  -50 ps   Gives the D stage time, and meets
+                                              the macros' input hold (section 7.2)
+   Ready and credit registers of     +25 ps   The command inputs reach them
+   ``command_ingress``                        through the bank select and the
+                                              credit check
+   ================================= ======== ===================================
+
+The port budgets count from the mean clock arrival at the registers. The
+ready and credit registers sat 37 ps ahead of that mean in the first
+layouts, which the 5% derate on the 500 ps tree made a loss of about 90 ps
+on the command-input paths. Built 25 ps late, they meet setup, and the
+paths that start at them keep over 150 ps. The offsets are set as clock
+latencies on the pins before the tree is built, and removed after.
 
 7. Timing
 =========
@@ -552,21 +582,24 @@ are stitched by location to keep it small.
 7.3 Threshold-voltage mix and ECO room
 --------------------------------------
 
-SLVT cells may make up at most 28% of the cells. The base is held to 20%, so
-that the ECO, which may touch at most 3% of the instances in all its rounds,
-cannot reach the limit. The table below gives the figures for the estimated
-90,000 placed cells.
+SLVT cells may make up at most 28% of the cells. The plan held the base to
+20%. The base of run 004 has 24.3%, because timing repair in the layout is
+allowed more area for each 1% of the period than by default, and it takes
+SLVT cells where it sizes up.
+The ECO may touch at most 3% of the instances in all its rounds, so even if
+every touch adds an SLVT cell the revision stays below the limit, as the
+table below shows for the 145,112 standard cells of run 004.
 
 .. table:: SLVT budget
 
    ========================================== ======= =========
    Item                                       Share   Cells
    ========================================== ======= =========
-   Limit                                      28%     25,200
-   Base, held to                              20%     18,000
-   ECO instances, at most                     3%      2,700
-   After the ECO if every touch adds SLVT     23%     20,700
-   Room left below the limit                  5%      4,500
+   Limit                                      28%     40,631
+   Base, run 004                              24.3%   35,204
+   ECO instances, at most                     3%      4,353
+   After the ECO if every touch adds SLVT     27.3%   39,557
+   Room left below the limit                  0.7%    1,074
    ========================================== ======= =========
 
 8. Size and floorplan
@@ -593,10 +626,8 @@ first placement. The response egress carries the 8-entry buffers of section
    Synthesized                                                              33,200       80,300
    Shift-hold buffers, clock tree, repair                                                10,000
    Placed, estimate                                                         33,200       90,300
-   Synthesized, measured                                                    measured:    measured:
-                                                                            see runs/    see runs/
-   Placed, measured                                                         measured:    measured:
-                                                                            see runs/    see runs/
+   Synthesized, run 001 and later                                           36,347       106,239
+   Placed and routed, run 004                                               36,347       145,112
    ============================================= ====== ========== ======== ============ ========
 
 8.2 Area and core
@@ -618,8 +649,8 @@ utilization of cells and macros together.
    Macros, 16.72 x 84.0 um              36       1,404.48     50,561
    Cells and macros                                           69,048
    Core at 66% utilization                                    104,618
-   Cells, measured                                            measured:
-                                                              see runs/
+   Cells, synthesized                                         18,868
+   Cells, routed with taps, run 004                           25,265
    ==================================== ======== ============ ============
 
 The macros fill 48% of the core, so a 10% error in the cell area moves the
@@ -685,7 +716,29 @@ The core is 104,715 um2 at 65.9% utilization, with an aspect of 1.13
 against the limit of 1.3. Each channel holds its bank's 2,400 um2 of cells
 in 16 x 252 = 4,032 um2 of rows, which is 60% density. The same derivation
 is repeated with the measured cell area at the first placement, before the
-outline is frozen. Measured outline: see runs/.
+outline is frozen.
+
+The measured cell area is a third above the estimate, mostly in repair,
+hold buffers and the clock tree, so the frozen outline is larger than the
+estimate, as the next table shows. The tiles keep their size, and the
+growth goes to the west strip and the spine.
+
+.. table:: Frozen outline
+
+   ==================================== ============ ============
+   Item                                 Width (um)   Height (um)
+   ==================================== ============ ============
+   Die                                  358.94       317.52
+   Core                                 356.78       315.36
+   West strip                           36.02
+   Spine                                             46.21
+   ==================================== ============ ============
+
+The core is 112,514 um2 with an aspect of 1.13. Utilization is 65.9% after
+placement, which the floorplan check holds to 66%, and 67.4% on the routed
+database of run 004. At the routed cell area, 66% would need a core of
+114,888 um2 (360.5 x 318.7 um at the same aspect), a die of 362.7 x
+320.8 um.
 
 9. Power grid and IR drop
 =========================
@@ -734,6 +787,12 @@ the power, the M8 and M9 straps are denser over the tiles than over the
 spine. The estimate behind finding R12 of *Reference-count tracker: design
 review* puts the drop near the limit, so the margin is small until the drop
 is first signed off.
+
+The sign-off run of run 004 measured a static drop of 3.08% on VDD and
+3.09% on VSS, over the limit, at about 216 mW. The worst VDD point lies
+where the spine meets the bottom macro row. M8 straps over the spine as
+dense as over the tiles did not lower it (3.15%), so the cause is sought in
+the straps and vias at the bottom edge of the macro rows.
 
 10. Verification and sign-off
 =============================

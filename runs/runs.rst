@@ -19,8 +19,14 @@ decided something stands beside this table.
    001   first synthesis                    netlist        -266 (e)  -178.7 (e) n/a      n/a        n/a       68,537
    002   first layout, no register fences   detailed route -350 (g)  -304.5 (g) +4.4     0          not read  not read
    003   fences for queues and egress       GDS            -46.5     -2.01      +6.0     0          0         75,803
+   004   budgets reread, late port clocks   GDS, sign-off  +7.2      0          +10.6    0          0         75,826
    ===== ================================== ============== ========= ========== ======== ========== ========= ==========
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
 route. Area counts cells and macros. The DRC column is the router's own count
 after detailed routing; sign-off's deck is run in the records.
+
+Run 004 is the first with a whole sign-off run. Its sign-off slacks are
++8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
+and 3.09% on VSS.
+The routed database of run 004 is the base that the RTL freeze refers to.
