@@ -87,9 +87,9 @@ The findings on the first architecture are listed in the table below.
         band make 309 um in a 308 um core with no               32 um spine, response collection on M6 over  record
         keep-outs, and 12 um channels hold their cells          the macros, and a core re-derived from the
         at 76% to 90%.                                          measured cell area.
-   R12  Sign-off adds 3 mW to each macro, and a macro  Medium   Each macro's clock is gated by its access    ir check at sign-off
-        clocked in every cycle draws 3.2 mW more, so            enable, the grid is sized for about 210 mW,
-        36 macros draw about 227 mW and the scaled              and the M8 and M9 straps are denser over the
+   R12  Sign-off adds 3 mW to each macro, and a macro  Medium   Each macro's clock is gated by its access    ir check of run 004:
+        clocked in every cycle draws 3.2 mW more, so            enable, the grid is sized for about 210 mW,  fails at 3.08%, open
+        36 macros draw about 227 mW and the scaled              and the M8 and M9 straps are denser over the in signoff/pending
         static drop is about 3.1%.                              tiles.
    R13  A snapshot delete decrements count-1 entries   Medium   None within the requirements' port list. The stated in the
         on both ports. Two frees a cycle meet a port            specification states that the full rate      specification, shown
