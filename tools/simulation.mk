@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# poppy.mk    Testbench and four-state reset check in Poppy
+# simulation.mk    Testbench and four-state reset check in Poppy
 # ----------------------------------------------------------------------------
 
 TOP   ?= refcount_tracker
@@ -26,7 +26,7 @@ XCHECK_BENCH := tb/reset_xcheck_tb.sv
 XCHECK_TOP   := reset_xcheck_tb
 XCHECK_LIMIT := 600
 
-.PHONY: bench-poppy reset-xcheck reset-xcheck-mutant
+.PHONY: bench-simulator reset-xcheck reset-xcheck-mutant
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -43,18 +43,18 @@ BENCH_LISTED := python3 -c 'import json; print("\n".join(json.load(open("design.
 # so that the two never part. Each run goes twice: in four states with the
 # design starting at X, and with the design in two states from random
 # flip-flop and memory contents, as the Verilator build starts it.
-bench-poppy:
+bench-simulator:
 	@test -n "$(POPPY_RTL)" && test -n "$(BENCH_FILES)" && test -n "$(BENCH_TOP)" \
-	  || { echo "FAIL bench-poppy  design.json lists no RTL or bench files"; exit 1; }
+	  || { echo "FAIL bench-simulator  design.json lists no RTL or bench files"; exit 1; }
 	@test -n "$(POPPY_TIMESCALE)" && test -n "$(BENCH_PERIOD)" \
-	  || { echo "FAIL bench-poppy  design.json gives no bench timescale or core_clk period"; exit 1; }
+	  || { echo "FAIL bench-simulator  design.json gives no bench timescale or core_clk period"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(POPPY_RTL) $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
 	@sed -n '/^runs=($$/,/^)$$/{s/^ *"\(.*\)"$$/\1/p}' tb/run.sh > $(BENCH_DIR)/runs.txt
-	@test -s $(BENCH_DIR)/runs.txt || { echo "FAIL bench-poppy  no runs found in tb/run.sh"; exit 1; }
-	@$(BENCH_LISTED) > $(BENCH_DIR)/listed.txt || { echo "FAIL bench-poppy  no bench runs in design.json"; exit 1; }
+	@test -s $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no runs found in tb/run.sh"; exit 1; }
+	@$(BENCH_LISTED) > $(BENCH_DIR)/listed.txt || { echo "FAIL bench-simulator  no bench runs in design.json"; exit 1; }
 	@while read -r run; do \
-	  grep -qxF -e "$$run" $(BENCH_DIR)/runs.txt || { echo "FAIL bench-poppy  '$$run' of design.json is not run by tb/run.sh"; exit 1; }; \
+	  grep -qxF -e "$$run" $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  '$$run' of design.json is not run by tb/run.sh"; exit 1; }; \
 	done < $(BENCH_DIR)/listed.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
