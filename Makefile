@@ -19,7 +19,7 @@ all: flow
 include tools/synth.mk
 include tools/flow.mk
 include tools/views.mk
-include tools/poppy.mk
+include tools/simulation.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ model:
 # Testbench on the RTL
 # ----------------------------------------------------------------------------
 
-bench: bench-poppy
+bench: bench-simulator
 
 # Verilator build of the same runs, which the sign-off command also uses
 bench-verilator:
