@@ -93,6 +93,11 @@ started on commit ``a31d0c7``) gave the results below.
    electrical   pass
    parasitics   pass
    corners      pass
+   sdc          pass   constraints no easier than the specification's
+   constrained  pass
+   exceptions   pass
+   clocks       pass   tree built, clock-pin slew and port registers near
+                       the mean arrival
    slack        pass   setup +8.1 ps (func, SS), hold +10.4 ps (FF), TNS 0;
                        the item that failed was the pending row of run 003,
                        which is now removed
@@ -120,17 +125,14 @@ again at the bottom edge of the macro rows (x of 178 um). The M8 density is ther
 what limits the drop, and the trial was not kept. The drop stands in
 ``signoff/pending``.
 
-The run's checks of the constraints (sdc, constrained, exceptions), the
-clock check, the goals and the record had not finished when this
-record was written, because the constraint audit of the functional mode at
+The constraint checks (sdc, constrained, exceptions) and the clock check
+passed after about four hours, because the constraint audit of each mode at
 the slow corner ran single-threaded for over an hour on the extracted
-design. The early run on the placed design passed sdc, constrained and
-exceptions on the same constraints. The project's clock report
-(``make clock-report``) gives a register skew of 56.7 ps at the slow corner
-and a worst clock-tree slew of 97.3 ps, at the input of a buffer two levels
-below a response-egress clock gate. Sign-off's clock check limits the slew
-at register clock pins to 60 ps at the typical corner, and its verdict on
-this layout is not known yet.
+design. The routing check, the goals and the record had not finished when
+this record was written, so their verdict on this layout is not known. The
+project's clock report (``make clock-report``) gives a register skew of
+56.7 ps at the slow corner and a worst clock-tree slew of 97.3 ps, at the
+input of a buffer two levels below a response-egress clock gate.
 
 The scan shift simulation, the four-state reset check, the Vt mix and the
 floorplan check passed on this layout. At 800 ps the routed database misses
