@@ -88,7 +88,7 @@ started on commit ``a31d0c7``) gave the results below.
    lvs          pass   metal and vias traced to cell pins (no device deck)
    drc          pass   231 of 1,152 windows; 127,028 markers in 15 rules that
                        stock blocks break too, not judged
-   power        pass   workload activity, macros at 3 mW each
+   power        pass   214.9 mW, workload activity, macros at 3 mW each
    ir           fail   VDD 3.08% (21.5 mV), VSS 3.09% (21.6 mV), against 3%
    electrical   pass
    parasitics   pass
@@ -98,9 +98,13 @@ started on commit ``a31d0c7``) gave the results below.
    exceptions   pass
    clocks       pass   tree built, clock-pin slew and port registers near
                        the mean arrival
-   slack        pass   setup +8.1 ps (func, SS), hold +10.4 ps (FF), TNS 0;
-                       the item that failed was the pending row of run 003,
-                       which is now removed
+   slack        fail   setup +8.1 ps (func, SS), hold +10.4 ps (FF), TNS 0;
+                       the one failing item was the pending row of run 003,
+                       under which nothing failed, and it is now removed
+   routing      pass   no open, short or rule marker
+   goals        pass   rate 1978, latency 8 cycles, macro area
+   record       error  runs/signoff.csv has no row, since the run was made
+                       without --record
    ============ ====== =======================================================
 
 These lines are taken from the run's report::
@@ -125,11 +129,10 @@ again at the bottom edge of the macro rows (x of 178 um). The M8 density is ther
 what limits the drop, and the trial was not kept. The drop stands in
 ``signoff/pending``.
 
-The constraint checks (sdc, constrained, exceptions) and the clock check
-passed after about four hours, because the constraint audit of each mode at
-the slow corner ran single-threaded for over an hour on the extracted
-design. The routing check, the goals and the record had not finished when
-this record was written, so their verdict on this layout is not known. The
+The verdict was SIGNOFF FAIL: 26 checks passed, and ir, slack (the stale
+row) and record failed. The run took 4 hours 3 minutes at four cores,
+mostly in the constraint audit of each mode at the slow corner, which ran
+single-threaded for over an hour each on the extracted design. The
 project's clock report (``make clock-report``) gives a register skew of
 56.7 ps at the slow corner and a worst clock-tree slew of 97.3 ps, at the
 input of a buffer two levels below a response-egress clock gate.
