@@ -98,3 +98,19 @@ max    = 9
 [[goal]]
 figure = "macro_area_um2"
 min    = 50561
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die at 66% utilization of the routed cells, taps and macros (75,826 um2):
+# core 114,888 um2, die 362.7 x 320.8 um
+[[goal]]
+figure = "die_area_um2"
+max    = 116350
+
+# Rectangular outline, aspect at most 1.3:1
+[[goal]]
+figure = "die_aspect"
+value  = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max    = 1.3
