@@ -21,6 +21,7 @@ include tools/flow.mk
 include tools/views.mk
 include tools/simulation.mk
 include tools/checks.mk
+include tools/grid.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -20,12 +20,54 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Five M7 pairs per tile, one of them centred in the channel, so that the
-# channel's rails always reach a strap
-set m7_pitch   [expr {$tile_pitch / 5.0}]
-set m7_center  [expr {$west_strip + $macro_width + $channel_width / 2.0 - 0.336}]
-set m7_offset  [expr {fmod($m7_center, $m7_pitch)}]
+# Tile geometry from the placed macros: the channels are the gaps between
+# macro columns, and the tile pitch is the distance between two channels
+set columns {}
+set tile_base_dbu {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+    lappend tile_base_dbu [$box yMin]
+  }
+}
+set columns [lsort -integer -index 0 -unique $columns]
+set channels {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  if {[lindex $right 0] > [lindex $left 1]} {
+    lappend channels [list [lindex $left 1] [lindex $right 0]]
+  }
+}
+if {[llength $channels] < 2} {
+  error "pdn: found [llength $channels] channels between $macro_master columns"
+}
+set core_box [$block getCoreArea]
+set channel_center [expr {(([lindex $channels 0 0] + [lindex $channels 0 1]) / 2.0 - [$core_box xMin]) / $dbu}]
+set tile_pitch [expr {([lindex $channels 1 0] - [lindex $channels 0 0]) / double($dbu)}]
+set channel_rows [expr {([lindex $channels 0 1] - [lindex $channels 0 0]) / double($dbu) - 2 * $macro_keepout}]
+set tile_base_y [expr {[tcl::mathfunc::min {*}$tile_base_dbu] / double($dbu)}]
+
+# Five M7 pairs per tile, one of them centred in the channel. Offsets count
+# from the core's edge.
+set m7_pair_half 0.336
+set m7_pitch  [expr {$tile_pitch / 5.0}]
+set m7_offset [expr {fmod($channel_center - $m7_pair_half, $m7_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
+
+# The channel's rows end at the macros' halos, so they reach no strap but
+# those over the channel. Further pairs over the channel keep each rail
+# within a few microns of a via stack and share the stacks' current, which
+# run 004 showed to be most of the drop next to the macros.
+set channel_pairs 3
+set channel_step [expr {$channel_rows / $channel_pairs}]
+for {set pair 0} {$pair < $channel_pairs} {incr pair} {
+  set position [expr {($pair - ($channel_pairs - 1) / 2.0) * $channel_step}]
+  if {abs($position) < $channel_step / 2.0} {
+    continue
+  }
+  set offset [expr {fmod($channel_center + $position - $m7_pair_half, $tile_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $tile_pitch -offset $offset
+}
 
 # The mesh runs twice as dense over the tiles as over the spine
 set core_box  [$block getCoreArea]
