@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 set_clock_latency -$macro_clock_lead $macro_pins
 
 # The registers that the command inputs reach through the bank select and the
-# credit check are built late. Those paths are the longest from any port, and
-# the paths that start at these registers have over 150 ps to spare.
+# credit check, and those that take the free port's ready, are built late.
+# Those paths are the longest from any port, and in run 005 the paths that
+# start at these registers had 73 ps or more to spare.
 set late_pins {}
 foreach pattern $late_clock_registers {
   foreach cell [get_cells $pattern] {

@@ -35,6 +35,48 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+
+# Repair takes SLVT cells wherever it sizes up, also on paths that end with
+# far more slack than they need. Those go back to their LVT twin, which has
+# the same footprint, so no wire changes. Registers, clock gates and the
+# tree keep their cells.
+proc lvt_twin {master_name} {
+  if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+set recover_cells {}
+foreach cell [get_cells *] {
+  set master_name [get_property $cell ref_name]
+  set twin [lvt_twin $master_name]
+  if {$twin eq "" || [regexp {^(DFF|SDF|ICG|DLL)} $master_name] || [string match clk* [get_full_name $cell]]} {
+    continue
+  }
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  if {$worst >= $recover_slack && $worst < 1e8} {
+    lappend recover_cells $cell $twin
+  }
+}
+
+# The slacks are read before any swap, and a path may hold several of the
+# swapped cells, so the reports below show what is left
+set recovered 0
+foreach {cell twin} $recover_cells {
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  incr recovered
+}
+puts "Threshold recovery: $recovered SLVT cells with $recover_slack ps or more of setup slack moved to LVT"
+report_worst_slack -max
+report_worst_slack -min
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -204,6 +204,39 @@ foreach inst $members {
 puts [format "Egress band       %10d registers in %.2f um" [llength $members] $band_width]
 
 # ----------------------------------------------------------------------------
+# Free egress band
+# ----------------------------------------------------------------------------
+
+# The free egress is fenced into the north band, under the free port's pins.
+# Left free, its queue settled in the middle of the die, where the six banks'
+# free words meet, and the port's ready reached its clock gate over 190 um of
+# wire against 45% of the period.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+  if {[string first $free_egress_prefix [$inst getName]] == 0} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set band_bottom [expr {ceil(($tile_base_y + $tile_rows_height + $macro_keepout - $core_lly) / $row_height) * $row_height + $core_lly}]
+set band_top    $core_ury
+set band_width  [expr {ceil($member_area / $free_egress_density / ($band_top - $band_bottom) / $site_width) * $site_width}]
+set middle_x    [expr {($core_urx + $die_margin) / 2.0}]
+set band_left   [expr {round(($middle_x - $band_width / 2.0 - $core_llx) / $site_width) * $site_width + $core_llx}]
+set region [odb::dbRegion_create $block free_egress]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($band_left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round(($band_left + $band_width) * $dbu)}] [expr {round($band_top * $dbu)}]
+set group [odb::dbGroup_create $region free_egress]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "Free egress band  %10d cells in %.2f x %.2f um" [llength $members] $band_width \
+  [expr {$band_top - $band_bottom}]]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

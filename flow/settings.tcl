@@ -84,11 +84,14 @@ set tap_distance       25
 set macro_row_gap      0.576
 
 # Fenced registers and their density: each bank's input queue in the spine,
-# the response egress along the west edge
+# the response egress along the west edge, the free egress along the north
+# edge
 set input_queue_prefix      u_bank.u_input_queue.
 set input_queue_density     0.6
 set response_egress_prefix  u_response_egress.
 set response_egress_density 0.6
+set free_egress_prefix      u_free_egress.
+set free_egress_density     0.6
 
 # Row order in a tile from south to north, west column first
 set tile_rows {
@@ -170,8 +173,10 @@ set clock_buffer_distance 100
 set macro_clock_lead      50
 set macro_gate_cell       ICGx4_ASAP7_75t_R
 
-# Registers behind the command ports' credit check run this much late
-set late_clock_registers  {u_command_ingress*.ready_q* u_command_ingress*.credits*}
+# Registers at the end of the longest port paths run this much late: the
+# command ports' bank select and credit check, and the free port's ready
+set late_clock_registers  {u_command_ingress*.ready_q* u_command_ingress*.credits* u_command_ingress*.bank_valid*
+                           u_free_egress.nonempty* u_free_egress.fill*}
 set late_clock_delay      25
 
 # ----------------------------------------------------------------------------
@@ -188,6 +193,11 @@ set cap_margin   10
 # The closing ECO on extracted wires keeps this much setup in hand (ps),
 # because the flow's extraction and sign-off's differ by a few ps
 set eco_setup_margin 5
+
+# SLVT cells whose paths keep this much setup slack (ps) go back to LVT in
+# the closing ECO. The 1.25 GHz revision needs 33 ps more on a path, so this
+# leaves its paths alone and keeps the SLVT share for its rounds.
+set recover_slack 100
 
 # ----------------------------------------------------------------------------
 # Routing
