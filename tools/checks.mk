@@ -23,6 +23,7 @@ else
 SCAN_NETLIST := $(CHECK_FLOW)/6_final.v
 endif
 SCAN_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
+SCAN_ORDER  ?= $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 SCAN_DIR    ?= $(BUILD)/scan_shift
 
 # Four states, so every flip-flop and memory word starts at X. The netlist
@@ -30,9 +31,10 @@ SCAN_DIR    ?= $(BUILD)/scan_shift
 SCAN_SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
                   --timescale 1ns/1ps --seed 1 --top scan_shift_tb
 
-# The check reads the flow's results and never rebuilds them
+# The check reads the flow's results and the scan order of the views, and
+# never rebuilds them
 scan-shift:
-	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_DIR) SIMULATOR="$(SCAN_SIMULATOR)" \
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) ORDER=$(SCAN_ORDER) SCAN_BUILD=$(SCAN_DIR) SIMULATOR="$(SCAN_SIMULATOR)" \
 	  taskset -c $(CHECK_CPUS) bash scripts/scan_shift/run.sh
 
 # ----------------------------------------------------------------------------

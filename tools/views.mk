@@ -19,7 +19,8 @@ VIEWS_ENV    := FLOW_RESULTS=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=constra
 
 VIEWS_LAYOUT_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v \
                       $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc
-VIEWS_FILES        := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT_FILES) \
+VIEWS_SCAN_CHAINS  := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+VIEWS_FILES        := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT_FILES) $(VIEWS_SCAN_CHAINS) \
                       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 .PHONY: views views-force
@@ -61,6 +62,10 @@ $(VIEWS_LAYOUT_FILES) &: $(VIEWS_DIR)/inputs.sum
 	rm -f $(VIEWS_LAYOUT_FILES)
 	$(call views_run,layout,VIEWS_STEP=layout)
 
+$(VIEWS_SCAN_CHAINS): $(VIEWS_DIR)/inputs.sum
+	rm -f $@
+	$(call views_run,scan_chains,VIEWS_STEP=scan_chains)
+
 # The models are written without the driving cell, so that no input driver
 # is counted into their arcs, where the top counts its own
 $(VIEWS_MODEL_SDC): constraints/func.sdc
@@ -96,7 +101,7 @@ $(VIEWS_DIR)/checks.txt: $(VIEWS_FILES)
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_SS.spef)
 	$(call views_run,check_physical,VIEWS_STEP=check_netlist VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP)_physical.v)
 	@grep -h '^PASS\|^FAIL' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/logs/model_$(corner).log) \
-	  $(VIEWS_DIR)/logs/check_abstract.log $(VIEWS_DIR)/logs/check_netlist.log \
+	  $(VIEWS_DIR)/logs/scan_chains.log $(VIEWS_DIR)/logs/check_abstract.log $(VIEWS_DIR)/logs/check_netlist.log \
 	  $(VIEWS_DIR)/logs/check_physical.log > $@.part
 	@ls -l $(VIEWS_FILES) | awk '{printf "VIEW %-16s %s\n", $$5, $$9}' >> $@.part
 	@mv $@.part $@
