@@ -153,14 +153,48 @@ injection corrupts the next macro write of its kind.
 The block has 9 scan chains, 8 on ``core_clk`` (``scan_in[7:0]`` to
 ``scan_out[7:0]``) and 1 on ``hclk`` (``scan_in[8]`` to ``scan_out[8]``).
 In shift, ``scan_en`` is 1 and both clock ports carry the tester's 100 MHz
-shift clock. The core chains hold about 4,100 flip-flops each, so a pattern
-takes about 41 us to load. Data may be inverted between chain stages. The
-macros are not scanned.
+shift clock. The core chains hold 4,533 or 4,534 flip-flops each in the
+first stepping, so a pattern takes about 45 us to load. Data may be
+inverted between chain stages. The macros are not scanned.
 
 Shifting drives the macro enables from scan data and can write the table,
 so ``core_rst_n`` must be asserted after test. The table clear that follows
 every core reset restores a consistent table. In functional mode
 ``scan_en`` must be tied to 0.
+
+8.1 Scan-chain order
+--------------------
+
+The views of each stepping include ``refcount_tracker_scan_chains.txt``,
+which lists every flip-flop of every chain in shift order. It is traced on
+the routed database from each ``scan_in`` port to its ``scan_out`` port,
+after the chains have been reordered behind the clock tree, so it gives the
+order in which the delivered netlist shifts. The views of the second
+stepping hold the file traced on its ECO database.
+
+Lines that begin with ``#`` are comments. Each chain starts with a chain
+line, followed by one line for each flip-flop, with the fields given in the
+next table.
+
+.. table:: Lines of the scan-chain order
+
+   ========== ============================================ ===============================================
+   Line       Fields, separated by spaces                  Example
+   ========== ============================================ ===============================================
+   Chain      ``chain``, index, clock port, scan input     ``chain 8 hclk scan_in[8] scan_out[8] 63 1``
+              port, scan output port, flip-flop count,
+              output inversion
+   Flip-flop  Position, inversion, instance name           ``0 0 u_ahb_slave.state[0]$_DFFE_PP_``
+   ========== ============================================ ===============================================
+
+Position 0 is the flip-flop next to ``scan_in``, and the bit for the last
+position is shifted in first. The inversion of a flip-flop is 1 when it
+holds the complement of the bit applied at ``scan_in``, counting the
+inverters on the links and the inverting output (QN) of every flip-flop
+before it. The output inversion is 1 when ``scan_out`` gives the complement
+of the bit applied at ``scan_in``. Instance names are those of the netlist
+views without the Verilog escape character, so ``u_ahb_slave.state[0]$_DFFE_PP_``
+stands for ``\u_ahb_slave.state[0]$_DFFE_PP_``.
 
 9. Power
 ========
@@ -188,25 +222,26 @@ table.
 
 .. table:: Hand-off views
 
-   =================================== ====== ================================== ======================================
-   File                                Corner Written by                         Contents
-   =================================== ====== ================================== ======================================
-   ``refcount_tracker.gds``            All    Copy of the flow's merged GDS      Routed layout with the cell layouts
-   ``refcount_tracker.lef``            All    ``write_abstract_lef``             Signal pins, supply pins on the M9
-                                              ``-bloat_occupied_layers``         straps, M1 to M9 obstructed over the
-                                                                                 whole block
-   ``refcount_tracker.v``              All    ``write_verilog -remove_cells``    Netlist with scan chains, without fill
-                                                                                 and tap cells
-   ``refcount_tracker_physical.v``     All    ``write_verilog -include_pwr_gnd`` Every cell, with supply connections
-   ``refcount_tracker_func.sdc``       All    ``write_sdc``                      Functional constraints
-   ``refcount_tracker_scan_shift.sdc`` All    ``write_sdc``                      Scan-shift constraints
-   ``refcount_tracker_SS.lib``         SS     ``write_timing_model``             Timing model of the functional mode
-   ``refcount_tracker_TT.lib``         TT     ``write_timing_model``             Timing model of the functional mode
-   ``refcount_tracker_FF.lib``         FF     ``write_timing_model``             Timing model of the functional mode
-   ``refcount_tracker_SS.spef``        SS     ``extract_parasitics``             Parasitics of the routed wires
-   ``refcount_tracker_TT.spef``        TT     ``extract_parasitics``             Parasitics of the routed wires
-   ``refcount_tracker_FF.spef``        FF     ``extract_parasitics``             Parasitics of the routed wires
-   =================================== ====== ================================== ======================================
+   ==================================== ====== ================================== ======================================
+   File                                 Corner Written by                         Contents
+   ==================================== ====== ================================== ======================================
+   ``refcount_tracker.gds``             All    Copy of the flow's merged GDS      Routed layout with the cell layouts
+   ``refcount_tracker.lef``             All    ``write_abstract_lef``             Signal pins, supply pins on the M9
+                                               ``-bloat_occupied_layers``         straps, M1 to M9 obstructed over the
+                                                                                  whole block
+   ``refcount_tracker.v``               All    ``write_verilog -remove_cells``    Netlist with scan chains, without fill
+                                                                                  and tap cells
+   ``refcount_tracker_physical.v``      All    ``write_verilog -include_pwr_gnd`` Every cell, with supply connections
+   ``refcount_tracker_func.sdc``        All    ``write_sdc``                      Functional constraints
+   ``refcount_tracker_scan_shift.sdc``  All    ``write_sdc``                      Scan-shift constraints
+   ``refcount_tracker_scan_chains.txt`` All    Chain trace on the database        Scan chains in shift order (section 8.1)
+   ``refcount_tracker_SS.lib``          SS     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_TT.lib``          TT     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_FF.lib``          FF     ``write_timing_model``             Timing model of the functional mode
+   ``refcount_tracker_SS.spef``         SS     ``extract_parasitics``             Parasitics of the routed wires
+   ``refcount_tracker_TT.spef``         TT     ``extract_parasitics``             Parasitics of the routed wires
+   ``refcount_tracker_FF.spef``         FF     ``extract_parasitics``             Parasitics of the routed wires
+   ==================================== ====== ================================== ======================================
 
 The kit has no layout for the SRAM macro, so the macro's cell in the GDS is
 empty.

@@ -4,7 +4,7 @@
 
 set views_step   $::env(VIEWS_STEP)
 set views_dir    $::env(VIEWS_DIR)
-if {$views_step ni {layout model check_abstract check_netlist}} {
+if {$views_step ni {layout scan_chains model check_abstract check_netlist}} {
   error "unknown step $views_step"
 }
 set settings_tcl [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -95,6 +95,233 @@ if {$views_step eq "layout"} {
   }
   write_sdc -mode scan_shift $views_dir/${design_top}_scan_shift.sdc
   write_sdc -mode func       $views_dir/${design_top}_func.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Scan-chain order
+# ----------------------------------------------------------------------------
+
+if {$views_step eq "scan_chains"} {
+  source $settings_tcl
+  read_db $results_dir/6_final.odb
+  set block [ord::get_db_block]
+
+  # Cell kinds by master, from the libraries
+  set cell_kinds [dict create]
+  proc cell_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::cell_kinds $master]} {
+      set kind other
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$cell ne ""} {
+        if {[get_property $cell is_inverter]} {
+          set kind inverter
+        } elseif {[get_property $cell is_buffer]} {
+          set kind buffer
+        } elseif {[get_property $cell is_clock_gate]} {
+          set kind clock_gate
+        }
+      }
+      dict set ::cell_kinds $master $kind
+    }
+    return [dict get $::cell_kinds $master]
+  }
+
+  proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+    return ""
+  }
+
+  # Ends of a chain link: scan inputs of flip-flops and scan output ports,
+  # reached through buffers and inverters, each with the inversions on the way
+  proc link_ends {net} {
+    set ends {}
+    set pending [list [list $net 0]]
+    set seen [dict create]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net inversions
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string first "$::scan_out_port\[" [$bterm getName]] == 0} {
+          lappend ends [list port [$bterm getName] $inversions]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend ends [list flop $inst $inversions]
+          continue
+        }
+        set kind [cell_kind $inst]
+        set output [output_net $inst]
+        if {$kind in {buffer inverter} && $output ne ""} {
+          lappend pending [list $output [expr {$inversions + ($kind eq "inverter")}]]
+        }
+      }
+    }
+    return $ends
+  }
+
+  # Clock port behind a clock pin, through the tree's buffers, inverters and gates
+  set clock_ports_of_nets [dict create]
+  proc clock_port {net} {
+    set walked {}
+    set port ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set name [$net getName]
+      if {[dict exists $::clock_ports_of_nets $name]} {
+        set port [dict get $::clock_ports_of_nets $name]
+        break
+      }
+      lappend walked $name
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port [$bterm getName]
+        }
+      }
+      if {$port ne ""} {
+        break
+      }
+      set upstream NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set kind [cell_kind $driver]
+        foreach input [$driver getITerms] {
+          if {![$input isInputSignal]} {
+            continue
+          }
+          if {$kind in {buffer inverter} || ($kind eq "clock_gate" && [[$input getMTerm] getName] eq "CLK")} {
+            set upstream [$input getNet]
+          }
+        }
+      }
+      set net $upstream
+    }
+    foreach name $walked {
+      dict set ::clock_ports_of_nets $name $port
+    }
+    return $port
+  }
+
+  # Each chain is traced from its scan input, so the file holds the order
+  # that the routed netlist shifts, whatever the stitch and reorder intended.
+  # A flip-flop's inversion counts the inverters and QN outputs before it.
+  set chain_count 0
+  foreach {clock count} $scan_chains {
+    incr chain_count $count
+  }
+  set chained [dict create]
+  set lines {}
+  set faults {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set scan_in  "$scan_in_port\[$index\]"
+    set scan_out "$scan_out_port\[$index\]"
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend faults "chain $index: no port $scan_in"
+      continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set clocks {}
+    set inversions 0
+    set complete 0
+    while {1} {
+      set ends [link_ends $net]
+      if {[llength $ends] != 1} {
+        lappend faults "chain $index: the link after position [llength $flops] reaches [llength $ends] ends"
+        break
+      }
+      lassign [lindex $ends 0] kind target link_inversions
+      incr inversions $link_inversions
+      if {$kind eq "port"} {
+        if {$target eq $scan_out} {
+          set complete 1
+        } else {
+          lappend faults "chain $index: ends on $target"
+        }
+        break
+      }
+      set name [string map {\\ {}} [$target getName]]
+      if {[dict exists $chained $name]} {
+        lappend faults "chain $index: $name is reached twice"
+        break
+      }
+      dict set chained $name $index
+      lappend flops [list $name [expr {$inversions % 2}]]
+      lappend clocks [clock_port [[$target findITerm CLK] getNet]]
+      set output [$target findITerm QN]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr inversions
+      } else {
+        set output [$target findITerm Q]
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend faults "chain $index: $name drives no link"
+        break
+      }
+      set net [$output getNet]
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+      lappend faults "chain $index: clocked by '[join $clocks {, }]'"
+    }
+    if {!$complete} {
+      continue
+    }
+    lappend lines [format "chain %d %s %s %s %d %d" $index [lindex $clocks 0] $scan_in $scan_out \
+      [llength $flops] [expr {$inversions % 2}]]
+    set position 0
+    foreach flop $flops {
+      lassign $flop name inverted
+      lappend lines [format "%5d %d %s" $position $inverted $name]
+      incr position
+    }
+  }
+
+  # Every scan flip-flop must be on a chain
+  set unchained {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst findITerm SI] ne "NULL" && ![dict exists $chained $name]} {
+      lappend unchained $name
+    }
+  }
+  if {[llength $unchained]} {
+    lappend faults "[llength $unchained] scan flip-flops on no chain, such as [lindex $unchained 0]"
+  }
+
+  result scan_chains [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [lindex $faults 0] : "$chain_count chains, [dict size $chained] flip-flops in shift order"}]
+  if {$failures} {
+    foreach fault [lrange $faults 1 9] {
+      puts "FAIL scan_chains      $fault"
+    }
+    error "the scan chains of the routed database are broken"
+  }
+
+  set file $views_dir/${design_top}_scan_chains.txt
+  set channel [open $file.part w]
+  puts $channel "# Scan chains of $design_top in shift order, from $results_dir/6_final.odb"
+  puts $channel "# chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH OUTPUT_INVERTED"
+  puts $channel "# POSITION INVERTED FLIP_FLOP"
+  puts $channel [join $lines "\n"]
+  close $channel
+  file rename -force $file.part $file
 }
 
 # ----------------------------------------------------------------------------

@@ -152,3 +152,61 @@ reason = "register access words held stable while the handshake crosses"
 what   = "unread_input"
 names  = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register map has no field on these write-data bits, and a sequential transfer is served as a non-sequential one"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# Stages named with make -o are taken as built, so that no check in the copy
+# starts the flow on stage sums whose inputs were not copied
+
+# A macro of a west column unmirrored in the placed layout
+[[fault]]
+name    = "macro_turned"
+build   = 'sed -i "0,/\(fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/" build/flow/3_place.def'
+command = "make -o build/flow/3_place.odb -o build/flow/5_route.odb check-floorplan"
+says    = "FAIL macro-orientation"
+needs   = ["build/flow/3_place.def", "build/flow/5_route.def"]
+release = true
+
+# make echoes the recipe of check-flow, which holds the words of its message,
+# so only the count of unmatched queries tells a failing run
+[[fault]]
+name    = "sdc_unmatched_port"
+patch   = "tests/faults/sdc_unmatched_port.patch"
+command = "make -o build/flow/5_route.odb check-flow"
+says    = "1 SDC queries match nothing"
+needs   = ["build/flow/5_route.odb"]
+release = true
+
+# Every LVT cell of the final layout swapped to SLVT
+[[fault]]
+name    = "slvt_swap"
+build   = "sed -i '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/6_final.def"
+command = "make -o build/flow/6_final.odb vt-mix"
+says    = "FAIL slvt share"
+needs   = ["build/flow/6_final.def"]
+release = true
+
+# The chain still shifts, so only the scan order of the views can catch it
+[[fault]]
+name    = "scan_flops_swapped"
+build   = "python3 tests/faults/swap_scan_flops.py --netlist build/flow/6_final.v --order build/views/refcount_tracker_scan_chains.txt"
+command = "make scan-shift"
+says    = "positions differ from the scan order"
+needs   = ["build/flow/6_final.v", "build/views/refcount_tracker_scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "clock_slew_limit"
+patch   = "tests/faults/clock_slew_limit.patch"
+command = "make clock-report"
+says    = "pin slews over their limit"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "credit_reset_lost"
+patch   = "tests/faults/credit_reset_lost.patch"
+command = "make reset-xcheck"
+says    = "cmd0_ready is unknown"

@@ -8,6 +8,7 @@ cd "$(dirname "$0")/../.."
 
 netlist=${NETLIST:-build/flow/6_final.v}
 chains=${CHAINS:-build/flow/scan_chains.txt}
+order=${ORDER:-build/views/refcount_tracker_scan_chains.txt}
 build=${SCAN_BUILD:-build/scan_shift}
 seed=${SEED:-1}
 limit=${SCAN_LIMIT:-900}
@@ -22,7 +23,7 @@ fail() {
 # plusargs, and elaborates scan_shift_tb as its top
 [ -n "${SIMULATOR:-}" ] || fail "no simulator command in SIMULATOR"
 
-for file in "$netlist" "$chains" flow/settings.tcl constraints/scan_shift.sdc \
+for file in "$netlist" "$chains" "$order" flow/settings.tcl constraints/scan_shift.sdc \
   sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv; do
   [ -s "$file" ] || fail "missing $file"
 done
@@ -60,7 +61,8 @@ done
 # Chains on the netlist
 # ----------------------------------------------------------------------------
 
-python3 scripts/scan_shift/trace_chains.py --netlist "$netlist" --chains "$chains" --models $models \
+# Every flip-flop position is compared with the scan order of the views
+python3 scripts/scan_shift/trace_chains.py --netlist "$netlist" --chains "$chains" --order "$order" --models $models \
   --report "$build/trace.txt" --expected "$build/chains.txt" > "$build/trace.log" 2>&1
 trace_status=$?
 grep -v '^FAIL' "$build/trace.log"
@@ -88,7 +90,7 @@ echo "Models and trace $((traced - start)) s, simulation $((SECONDS - traced)) s
 
 verdict=0
 if [ "$trace_status" -ne 0 ]; then
-  echo "SCAN SHIFT FAIL: the chains on the netlist differ from the chain list, see $build/trace.txt"
+  echo "SCAN SHIFT FAIL: the chains on the netlist differ from the chain list or the scan order, see $build/trace.txt"
   verdict=1
 fi
 if [ "$sim_status" -ne 0 ] || [ "$(grep -v '^- ' "$build/shift.log" | tail -n 1)" != "SHIFT PASS" ]; then

@@ -237,13 +237,81 @@ def read_chain_list(path, failures):
 
 
 # ----------------------------------------------------------------------------
+# Scan order of the hand-off views
+# ----------------------------------------------------------------------------
+
+
+def read_scan_order(path, failures):
+    """Chains of the scan-order view, each with its ports and its flip-flops by position."""
+    chains = {}
+    current = None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain":
+            if (len(fields) != 7 or not fields[1].isdigit() or not fields[5].isdigit()
+                    or fields[6] not in ("0", "1") or int(fields[1]) in chains):
+                failures.add(f"{path}:{number}: unparsed chain line: {line}")
+                return {}
+            current = {"clock": fields[2], "scan_in": fields[3], "scan_out": fields[4],
+                       "length": int(fields[5]), "inverted": int(fields[6]), "flops": []}
+            chains[int(fields[1])] = current
+            continue
+        if (current is None or len(fields) != 3 or not fields[0].isdigit()
+                or fields[1] not in ("0", "1") or int(fields[0]) != len(current["flops"])):
+            failures.add(f"{path}:{number}: unparsed line: {line}")
+            return {}
+        current["flops"].append((fields[2], int(fields[1])))
+    for index, chain in chains.items():
+        if len(chain["flops"]) != chain["length"]:
+            failures.add(f"{path}: chain {index} states {chain['length']} flip-flops and lists {len(chain['flops'])}")
+    if not chains:
+        failures.add(f"{path}: no chains")
+    return chains
+
+
+def compare_order(index, flops, parities, clock, inverted, scan_in, scan_out, order, failures):
+    """Number of positions at which the traced chain differs from the scan order."""
+    if index not in order:
+        failures.add(f"chain {index}: not in the scan order")
+        return None
+    listed = order[index]
+    ports = (f"{scan_in}[{index}]", f"{scan_out}[{index}]")
+    if (listed["scan_in"], listed["scan_out"]) != ports:
+        failures.add(f"chain {index}: runs from {ports[0]} to {ports[1]}, "
+                     f"the scan order lists {listed['scan_in']} to {listed['scan_out']}")
+    if listed["clock"] != clock:
+        failures.add(f"chain {index}: clocked by {clock}, the scan order lists {listed['clock']}")
+    if listed["inverted"] != inverted:
+        failures.add(f"chain {index}: output inversion {inverted}, the scan order lists {listed['inverted']}")
+    traced = list(zip(flops, parities))
+    differing = [position for position in range(max(len(traced), len(listed["flops"])))
+                 if position >= len(traced) or position >= len(listed["flops"])
+                 or traced[position] != listed["flops"][position]]
+    if len(traced) != len(listed["flops"]):
+        failures.add(f"chain {index}: {len(traced)} flip-flops traced, the scan order lists {len(listed['flops'])}")
+    if differing:
+        position = differing[0]
+        found = " ".join(map(str, traced[position])) if position < len(traced) else "nothing"
+        wanted = " ".join(map(str, listed["flops"][position])) if position < len(listed["flops"]) else "nothing"
+        failures.add(f"chain {index}: {len(differing)} positions differ from the scan order, "
+                     f"the first is {position}, which holds {found}, the scan order lists {wanted}")
+    return len(differing)
+
+
+# ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
 
 
 def trace_chain(index, connectivity, scan_in, scan_out, failures):
-    """Flip-flops of one chain in shift order, and the inversions of its links."""
+    """Flip-flops of one chain in shift order, the inversion before each, and
+    the inversions of its links. Every flip-flop drives the chain from QN."""
     flops = []
+    parities = []
     visited = set()
     link_inversions = 0
     net = f"{scan_in}[{index}]"
@@ -253,30 +321,32 @@ def trace_chain(index, connectivity, scan_in, scan_out, failures):
             names = ", ".join(f"{kind} {name}" for kind, name, _ in ends[:4]) or "nothing"
             failures.add(f"chain {index}: link after {flops[-1] if flops else 'the scan input'} "
                          f"reaches {len(ends)} ends ({names})")
-            return flops, link_inversions
+            return flops, parities, link_inversions
         kind, name, inversions = ends[0]
         link_inversions += inversions
         if kind == "port":
             if name != f"{scan_out}[{index}]":
                 failures.add(f"chain {index}: ends on port {name}")
-            return flops, link_inversions
+            return flops, parities, link_inversions
         if name in visited:
             failures.add(f"chain {index}: loops back to {name}")
-            return flops, link_inversions
+            return flops, parities, link_inversions
         visited.add(name)
+        parities.append((link_inversions + len(flops)) % 2)
         flops.append(name)
         net = connectivity.instances[name][1].get("QN")
         if net is None:
             failures.add(f"chain {index}: {name} has no QN connection")
-            return flops, link_inversions
+            return flops, parities, link_inversions
     failures.add(f"chain {index}: no end found")
-    return flops, link_inversions
+    return flops, parities, link_inversions
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain list of the layout flow")
+    parser.add_argument("--order", required=True, help="scan order of the hand-off views")
     parser.add_argument("--models", nargs="+", required=True, help="cell model files")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -287,8 +357,9 @@ def main():
     failures = Findings()
     outputs = read_pin_directions(arguments.models)
     listed = read_chain_list(arguments.chains, failures)
+    order = read_scan_order(arguments.order, failures)
     top, ports, instances = read_netlist(arguments.netlist, failures)
-    if top is None or not listed:
+    if top is None or not listed or not order:
         for line in failures.lines:
             print(f"FAIL {line}")
         return 1
@@ -300,8 +371,10 @@ def main():
     chain_count = sum(1 for port in ports if port.startswith(arguments.scan_in + "["))
     if chain_count != len(listed):
         failures.add(f"{chain_count} scan inputs against {len(listed)} chains in the list")
+    if chain_count != len(order):
+        failures.add(f"{chain_count} scan inputs against {len(order)} chains in the scan order")
     for index in range(chain_count):
-        flops, link_inversions = trace_chain(
+        flops, parities, link_inversions = trace_chain(
             index, connectivity, arguments.scan_in, arguments.scan_out, failures)
         clocks = set()
         for name in flops:
@@ -314,10 +387,10 @@ def main():
             if falling:
                 failures.add(f"chain {index}: {name} shifts on the falling edge, which is not modelled")
             clocks.add(port)
-        traced[index] = (flops, link_inversions, clocks)
+        traced[index] = (flops, parities, link_inversions, clocks)
 
     # Against the chain list
-    for index, (flops, link_inversions, clocks) in traced.items():
+    for index, (flops, _, link_inversions, clocks) in traced.items():
         if index not in listed:
             failures.add(f"chain {index}: not in the chain list")
             continue
@@ -333,9 +406,17 @@ def main():
         if clocks != {clock}:
             failures.add(f"chain {index}: clocked by {', '.join(sorted(str(c) for c in clocks))}, listed {clock}")
 
+    # Against the scan order, position by position
+    differing = {}
+    for index, (flops, parities, link_inversions, clocks) in traced.items():
+        clock = next(iter(clocks)) if len(clocks) == 1 else ",".join(sorted(str(c) for c in clocks))
+        inverted = (len(flops) + link_inversions) % 2
+        differing[index] = compare_order(index, flops, parities, clock, inverted,
+                                         arguments.scan_in, arguments.scan_out, order, failures)
+
     # Flip-flops on no chain
     chained = set()
-    for flops, _, _ in traced.values():
+    for flops, _, _, _ in traced.values():
         chained.update(flops)
     unchained_scan = []
     plain_flops = []
@@ -350,15 +431,17 @@ def main():
     # Report
     with open(arguments.report, "w") as report:
         report.write(f"Netlist     {arguments.netlist}\n")
-        report.write(f"Chain list  {arguments.chains}\n\n")
+        report.write(f"Chain list  {arguments.chains}\n")
+        report.write(f"Scan order  {arguments.order}\n\n")
         report.write(f"{'chain':<6} {'clock':<9} {'listed':>7} {'traced':>7} {'link inv':>8} "
-                     f"{'output':<9} first and last flip-flop\n")
-        for index, (flops, link_inversions, clocks) in traced.items():
+                     f"{'output':<9} {'order':<10} first and last flip-flop\n")
+        for index, (flops, _, link_inversions, clocks) in traced.items():
             clock, length, _, _ = listed.get(index, ("-", 0, "", ""))
             polarity = "inverted" if (length + link_inversions) % 2 else "true"
+            same = "-" if differing[index] is None else "equal" if differing[index] == 0 else f"{differing[index]} differ"
             ends = f"{flops[0]} {flops[-1]}" if flops else "-"
             report.write(f"{index:<6} {clock:<9} {length:>7} {len(flops):>7} {link_inversions:>8} "
-                         f"{polarity:<9} {ends}\n")
+                         f"{polarity:<9} {same:<10} {ends}\n")
         report.write(f"\nScan flip-flops on chains  {len(chained)}\n")
         report.write(f"Flip-flops on no chain     {len(plain_flops)}\n")
         for name, master, asynchronous in sorted(plain_flops):
@@ -375,7 +458,7 @@ def main():
     # flip-flops and of the links as far as the trace went
     with open(arguments.expected, "w") as expected:
         for index in range(chain_count):
-            flops, link_inversions, _ = traced[index]
+            flops, _, link_inversions, _ = traced[index]
             clock, length, _, _ = listed.get(index, ("-", len(flops), "", ""))
             expected.write(f"{index} {length} {(length + link_inversions) % 2} {clock}\n")
 
@@ -383,8 +466,9 @@ def main():
         print(f"NOTE {line}")
     for line in failures.lines:
         print(f"FAIL {line}")
+    compared = sum(len(order[index]["flops"]) for index in traced if index in order)
     print(f"trace: {len(traced)} chains, {len(chained)} scan flip-flops, {len(plain_flops)} off the chains, "
-          f"{len(failures.lines)} faults")
+          f"{compared} scan order positions compared, {len(failures.lines)} faults")
     return 1 if failures.lines else 0
 
 
