@@ -4,7 +4,7 @@
 
 # The second stepping's views take their own FLOW_DIR, VIEWS_DIR and
 # CORE_CLK_PERIOD_PS
-VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_DIR       ?= $(BUILD)/views/base
 VIEWS_CORNERS   := SS TT FF
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/$(TOP)_func_model.sdc
 
@@ -23,7 +23,7 @@ VIEWS_SCAN_CHAINS  := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 VIEWS_FILES        := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT_FILES) $(VIEWS_SCAN_CHAINS) \
                       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
-.PHONY: views views-force
+.PHONY: views views-force scan-order
 
 views: $(VIEWS_DIR)/checks.txt
 	@cat $<
@@ -61,6 +61,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs.sum
 $(VIEWS_LAYOUT_FILES) &: $(VIEWS_DIR)/inputs.sum
 	rm -f $(VIEWS_LAYOUT_FILES)
 	$(call views_run,layout,VIEWS_STEP=layout)
+
+scan-order: $(VIEWS_SCAN_CHAINS)
 
 $(VIEWS_SCAN_CHAINS): $(VIEWS_DIR)/inputs.sum
 	rm -f $@
