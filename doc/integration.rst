@@ -215,7 +215,7 @@ rests on the SRAM's typical-only model. Measured: see runs/.
 ==================
 
 ``make views`` writes the hand-off views of the routed layout into
-``build/views/``, all under the cell name ``refcount_tracker``. It reads the
+``build/views/base/`` (the 1.25 GHz revision in ``build/views/eco/``), all under the cell name ``refcount_tracker``. It reads the
 final database and GDS that the layout flow left and does not run the flow
 itself, so the layout must be built first. The views are listed in the next
 table.
@@ -270,7 +270,7 @@ Each timing model is written in a session that holds only the libraries of
 its own corner, because with several corners loaded the model writer can
 give the fast model the slow corner's clock-to-output, which hides hold
 misses at the top. The models are written from
-``build/views/refcount_tracker_func_model.sdc``, which ``make views`` makes
+``build/views/base/refcount_tracker_func_model.sdc``, which ``make views`` makes
 at run time from ``constraints/func.sdc`` by leaving out its
 ``set_driving_cell`` line. No input driver is then counted into the arcs,
 and the top counts its own.

@@ -191,10 +191,10 @@ release = true
 # The chain still shifts, so only the scan order of the views can catch it
 [[fault]]
 name    = "scan_flops_swapped"
-build   = "python3 tests/faults/swap_scan_flops.py --netlist build/flow/6_final.v --order build/views/refcount_tracker_scan_chains.txt"
+build   = "python3 tests/faults/swap_scan_flops.py --netlist build/flow/6_final.v --order build/views/base/refcount_tracker_scan_chains.txt"
 command = "make scan-shift"
 says    = "positions differ from the scan order"
-needs   = ["build/flow/6_final.v", "build/views/refcount_tracker_scan_chains.txt"]
+needs   = ["build/flow/6_final.v", "build/views/base/refcount_tracker_scan_chains.txt"]
 release = true
 
 [[fault]]

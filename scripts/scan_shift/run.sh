@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 netlist=${NETLIST:-build/flow/6_final.v}
 chains=${CHAINS:-build/flow/scan_chains.txt}
-order=${ORDER:-build/views/refcount_tracker_scan_chains.txt}
+order=${ORDER:-build/views/base/refcount_tracker_scan_chains.txt}
 build=${SCAN_BUILD:-build/scan_shift}
 seed=${SEED:-1}
 limit=${SCAN_LIMIT:-900}
