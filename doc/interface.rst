@@ -57,13 +57,43 @@ The command word is 180 bits, the response 72 bits and the free command 48
 bits. The scan chains are stitched after placement, so in the RTL
 ``scan_out`` is held at zero.
 
-The handshakes follow three rules. Once ``rspN_valid`` or ``free_valid`` is
-high, it stays high and its data stay unchanged until the transfer takes
-place, unless a core reset is asserted. ``cmdN_ready`` does not depend on
-``cmdN_valid`` or on the command offered, and ``rspN_valid`` and
-``free_valid`` do not depend on ``rspN_ready`` or ``free_ready`` in the same
-cycle. The block places no rule on its inputs, so ``cmdN_valid`` may fall
-without a transfer and the ready inputs may change in any cycle.
+1.1 Handshakes
+--------------
+
+The block drives three valid and ready output ports (``rsp0``, ``rsp1`` and
+``free``) and two input ports (``cmd0`` and ``cmd1``). The rules that the
+output ports follow are given in the table below. Data means every other
+signal of the port (``rspN_tag``, ``rspN_status``, ``rspN_extent`` and
+``rspN_count``, or ``free_extent`` and ``free_tag``).
+
+.. table:: Rules of the output ports
+
+   ================ ===========================================================
+   Ports            Rule
+   ================ ===========================================================
+   rsp0, rsp1, free Valid and data never depend on the port's ready in the
+                    same cycle.
+   rsp0, rsp1, free Once valid is high, valid stays high and the data stay
+                    unchanged until the transfer takes place, unless a core
+                    reset is asserted.
+   rsp0, rsp1       A response is offered without waiting for ready. A
+                    command without contention (section 7) accepted at edge
+                    0, while both response ports are empty, has its response
+                    valid from edge 8 whether ``rspN_ready`` is high or low.
+   free             A free command is offered without waiting for
+                    ``free_ready``. It is offered on the edge at which the
+                    FREED response of its decrement is first offered or
+                    earlier, or waits behind another free command, so
+                    ``free_valid`` is high from that edge until the free
+                    command is taken.
+   cmd0, cmd1       ``cmdN_ready`` never depends on ``cmdN_valid`` or on the
+                    command offered.
+   ================ ===========================================================
+
+The block places no rule on its inputs. ``cmdN_valid`` may fall without a
+transfer, the command may change while it waits for ``cmdN_ready``, and the
+ready inputs may change in any cycle. The command fields are read only at an
+edge with a transfer, so they may hold any value while ``cmdN_valid`` is low.
 
 2. Tags and order
 =================
@@ -338,6 +368,10 @@ the record, so a hot fingerprint is not held to one update per two cycles.
 The free port takes one free command a cycle, so a burst of decrements that
 free entries on both ports is accepted at about one command a cycle.
 
-A response or free port held not ready fills the queues behind it, and
-``cmdN_ready`` then falls. No response or free command is lost, and the
-block accepts commands again once the ports take what is queued.
+``cmdN_ready`` is low while any bank is short of input queue room, whatever
+bank the offered command is for, because ready does not depend on the
+command (section 1.1). A bank that falls behind therefore also holds back
+commands for the other banks. A response or free port held not ready fills
+the queues behind it, and ``cmdN_ready`` then falls. No response or free
+command is lost, and the block accepts commands again once the ports take
+what is queued.

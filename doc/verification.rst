@@ -27,9 +27,16 @@ The bench is built from the files in the table below.
    ``tb/refcount_scoreboard.sv``  Scoreboard and tag pool (package
                                   ``refcount_scoreboard_pkg``)
    ``tb/ahb_master.sv``           AHB-Lite master with pipelined transfers
-   ``tb/refcount_tracker_tb.sv``  Clocks, resets, port drivers, monitors, runs
+   ``tb/refcount_tracker_tb.sv``  Clocks, resets, port drivers, monitors,
+                                  handshake assertions, runs
+   ``tb/bank_stall_monitor.sv``   Per-bank stall counters of the rate runs
    ``tb/run.sh``                  Build with Verilator and run every run
    ============================== ================================================
+
+The stall counters are the one part that reads the design's inside, through
+hierarchical names. They count and check nothing, and only ``tb/run.sh``
+compiles them and binds them into the bench, because the sign-off command's
+build of the bench may not reach inside the design (section 2.4).
 
 ``make bench`` runs every run in the simulator twice, once from X and once
 from random flip-flop and memory contents, and passes only if each ends
@@ -91,10 +98,6 @@ random data with valid low. A command port keeps its command until it is
 accepted, except in the random runs, which withdraw an offered command in
 10% of the cycles and return its tag to the pool.
 
-Once ``rspN_valid`` or ``free_valid`` is high, the monitor requires it to
-stay high with unchanged data until the transfer takes place, unless a core
-reset is asserted.
-
 A core reset that is asserted between the sample and the rising edge
 cancels the transfers of that edge. Every reset assertion is followed by a
 check, 50 ps later, that ``cmdN_ready``, ``rspN_valid`` and ``free_valid``
@@ -109,7 +112,98 @@ Every read is compared with the register value that the bench expects. The
 error counters are compared only when no command is in flight, because they
 change as commands execute.
 
-1.4 Clocks and verdict
+1.4 Handshake checks
+--------------------
+
+The handshake rules of the interface (section 1.1) are checked at every port
+in every run by the checks in the table below. All of them report through
+``BENCH ERROR`` lines, so the run ends with ``BENCH FAIL`` in both
+simulators.
+
+.. table:: Handshake checks
+
+   ====================== ================ ==========================================================
+   Check                  Ports            Fails when
+   ====================== ================ ==========================================================
+   ``*_held`` property    rsp0, rsp1, free Valid is high and ready low at a rising edge, and valid is
+                                           low at the next edge
+   ``*_stable`` property  rsp0, rsp1, free Valid is high and ready low at a rising edge, and the data
+                                           differ at the next edge
+   ``*_probe`` assertion  rsp0, rsp1,      An output of the port changes while the bench holds the
+                          free, cmd0, cmd1 port's ready (for cmdN, ``cmdN_valid`` and the command)
+                                           inverted
+   Free command due       free             ``free_valid`` is low while a free command is owed whose
+                                           FREED response has already been offered
+   Offer latency          rsp0, rsp1, free In the latency run, a response or free command is offered
+                                           more than 9 cycles after acceptance while every ready
+                                           input is held low
+   ====================== ================ ==========================================================
+
+The two properties are sampled at the rising edge of ``core_clk``. They are
+disabled before the first reset and while ``core_rst_n`` is low, because a
+core reset drops every valid (interface, section 6).
+
+Independence from ready is checked by a probe in every cycle. After the
+outputs are sampled 50 ps past the falling edge, the bench inverts
+``rspN_ready``, ``free_ready``, ``cmdN_valid`` and every command bit, waits
+50 ps, compares every output of the five ports with the sample, and drives
+the inputs back before the rising edge. The simulation has no delays, so an
+output with a combinational path from an inverted input changes within the
+50 ps, while an output launched from a register cannot change between edges.
+Every cycle therefore tests each output under both values of its ready,
+whatever value the run drives, and no transfer changes because the inputs
+are back at their values at the edge. A dependence that appears only in a
+state that no run reaches is missed, as with any other check.
+
+The free command due check holds the free port to its rule of offering no
+later than the FREED response. A free port that waits for ``free_ready``
+before raising ``free_valid`` fails it in every run that holds
+``free_ready`` low after a decrement to zero. A response port that waits
+for its ready is found by the latency run (section 2.2).
+
+The properties prove nothing while a port is always ready. The bench counts
+the edges at which each output port is valid and not ready and prints them
+in the run's summary. The backpressure and random runs drive every ready
+input at random rates and fail if a port has no such edge. In the runs of
+section 3 the random run with seed 1 held 4,016, 3,422 and 1,020 offers on
+``rsp0``, ``rsp1`` and ``free``.
+
+Each check was seen to fail on a copy of the RTL with one fault, built in
+the build folder and not kept. The faults, the check that reported them and
+the number of the twelve runs of the sign-off list that failed are given in
+the next table.
+
+.. table:: Handshake checks against faulty copies of the RTL
+
+   ================================================ ======================= ====
+   Fault in the copy                                Check that failed       Runs
+   ================================================ ======================= ====
+   Free port register cleared when not taken        ``free_held``           6
+   Free data register loaded while an offer waits   ``free_stable``         5
+   Response port 0 valid cleared when not taken     ``rsp0_held``           4
+   Response port 1 valid cleared when not taken     ``rsp1_held``           5
+   Response port 0 data loaded in every cycle       ``rsp0_stable``         4
+   Response port 1 data loaded in every cycle       ``rsp1_stable``         5
+   ``rsp0_valid`` also high while ``rsp0_ready``    ``rsp0_valid_probe``    11
+   and a response waits
+   ``rsp1_valid`` also high while ``rsp1_ready``    ``rsp1_valid_probe``    10
+   and a response waits
+   ``free_valid`` also high while ``free_ready``    ``free_valid_probe``    10
+   and a free command waits
+   ``cmd0_ready`` high only with ``cmd0_valid``     ``cmd0_ready_probe``    12
+   ``cmd1_ready`` high only with ``cmd1_valid``     ``cmd1_ready_probe``    12
+   Free port register loaded only while             Free command due        5
+   ``free_ready`` is high (mutant 102)
+   Response port 0 loaded only while                Offer latency (41       1
+   ``rsp0_ready`` is high                           cycles)
+   ================================================ ======================= ====
+
+Two of the copies were also run in the simulator (``make bench``). The one
+that reloads the data of response port 0 failed 12 of the 26 runs on
+``rsp0_stable``, and the one with ``free_valid`` following ``free_ready``
+failed 22 on ``free_valid_probe``.
+
+1.5 Clocks and verdict
 ----------------------
 
 ``core_clk`` runs at the period given by ``+period_ns`` (0.8333 ns in every
@@ -124,7 +218,10 @@ checks and the AHB master have found no error. Otherwise it prints each
 error as a ``BENCH ERROR`` line and ends with ``BENCH FAIL``. A watchdog
 stops a run that passes its cycle limit, in which a command or free command
 has waited more than 4,000 cycles (6,000 in the backpressure run), or that
-has found 25 errors.
+has found 25 errors. A run also ends at once when the command ports are not
+ready 3,000 cycles after a core reset. Before that rule, two control mutants
+that keep ready low after reset (94 and 95) ran the latency run into the
+sign-off command's time limit and were counted as hung.
 
 2. Runs
 =======
@@ -190,6 +287,13 @@ pair of banks. The latency of a command counts from the edge that accepts it
 to the first edge at which its response is valid, with the response ports
 always ready. Only this run prints ``FIGURE idle_latency_cycles N``, the
 longest latency seen. The interface gives 8 cycles and the limit is 9.
+
+Last, from each port and in each bank, an entry with count 1 is decremented
+to zero, and a lookup in the next bank is sent on the other port on the same
+edge, while both response ports and the free port are held not ready for 40
+cycles. Both responses and the free command must be offered within 9 cycles
+of acceptance (interface, section 1.1). The run prints the longest offer
+latency of responses and of free commands, which is 8 for both.
 
 2.3 Hazards
 -----------
@@ -267,6 +371,17 @@ updates of one fingerprint so that they are accepted at about one a cycle
 like other commands aimed at one bank, and the run fails below 900 per
 1,000 cycles.
 
+In the build of ``tb/run.sh`` the stall counters of
+``tb/bank_stall_monitor.sv`` count, for every bank over the 8,000 cycles of
+the first part, the cycles in which its input queue is short of room and
+holds ``cmd0_ready`` or ``cmd1_ready`` low, what the input queue head does
+in each cycle (issue, join or combine in the conflict queue, or wait for the
+record port, the conflict queue head, a full conflict queue, credits or a
+clear), the updates issued, the size of every group that the conflict queue
+issues, and why its head waits. The counters are printed as ``stall:``
+lines when the window closes, and the workload run prints them as well. The
+specification (section 2.3) gives the result.
+
 2.5 Errors
 ----------
 
@@ -323,7 +438,8 @@ The decrement storm inserts 1,600 entries with count 1 and decrements all of
 them on both ports, with every output ready. The free port takes one free
 command a cycle, so the rate is bounded by one command a cycle (R13). The
 run prints the storm's rate and checks that exactly 1,600 free commands
-left.
+left. The run fails if one of the three output ports was never valid while
+not ready (section 1.4).
 
 2.7 Clear
 ---------
@@ -412,7 +528,8 @@ buckets, 200 spread fingerprints, and the all-zero and all-ones
 fingerprints. Register accesses run alongside: port and scrub enables,
 INJECT without its arm bit, illegal accesses and reads of every register.
 A table clear is written after the fifth phase. Every fingerprint is looked
-up at the end.
+up at the end, and the run fails if one of the three output ports was never
+valid while not ready (section 1.4).
 
 2.11 Registers with a slow core clock
 -------------------------------------
@@ -442,54 +559,61 @@ corrected, so the lookups that follow count nothing more.
 
 The results on the RTL, with the Verilator build of ``tb/run.sh`` and every
 run started from random flip-flop and memory contents, are given in the
-table below. The seconds are wall time of one run at a time. In the
-simulator (``make bench``) all 26 runs pass in 26 seconds, and the workload
-run gives 1,977 commands per 1,000 cycles.
+table below. The seconds are wall time of one run at a time on two cores.
+In the simulator (``make bench``, two threads) all 26 runs pass in 42
+seconds, the workload run gives 1,977 commands per 1,000 cycles and the
+hotspot run 1,450.
 
 .. table:: Results on the RTL
 
    ======================== ====== ======= ========= ===================================================
    Run                      Result Seconds Cycles    Figures and notes
    ======================== ====== ======= ========= ===================================================
-   ``+test=workload``       pass   0.8     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
+   ``+test=workload``       pass   1.4     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
                                                      window
-   ``+test=latency``        pass   0.2     4,917     ``idle_latency_cycles 8``
-   ``+test=hazards``        pass   0.8     21,889    neighbour of a hot fingerprint waited at most 21
+   ``+test=latency``        pass   0.5     5,831     ``idle_latency_cycles 8``, offers after 8 cycles
+                                                     with every ready low
+   ``+test=hazards``        pass   1.8     21,889    neighbour of a hot fingerprint waited at most 21
                                                      cycles
    ``+test=hotspot``        pass   0.9     16,413    1,422 commands per 1,000 cycles with 30% on one
                                                      fingerprint; lookups to one bank 1,001,
                                                      increments of one fingerprint 1,001
-   ``+test=errors``         pass   1.1     35,996    198 DATA_ERROR answers, counters exact
-   ``+test=backpressure``   pass   0.4     11,275    decrement storm 963 commands and 963 frees per
-                                                     1,000 cycles
-   ``+test=clear``          pass   0.2     5,133     two clears
-   ``+test=registers``      pass   0.4     11,287    longest wait 5 ``hclk`` cycles
-   ``+test=resets``         pass   0.5     14,566    a register write takes 7 ``hclk`` cycles
-   ``+test=random +seed=1`` pass   0.3     8,208     5,033 commands, one clear
-   ``+test=random +seed=2`` pass   0.3     8,157     4,812 commands, one clear
-   ``+test=registers``      pass   0.4     9,592     longest wait 7 ``hclk`` cycles, core clock at
+   ``+test=errors``         pass   1.8     35,996    198 DATA_ERROR answers, counters exact
+   ``+test=backpressure``   pass   0.6     11,275    decrement storm 963 commands and 963 frees per
+                                                     1,000 cycles; offers held 1,432, 1,014 and 3,470
+   ``+test=clear``          pass   0.3     5,133     two clears
+   ``+test=registers``      pass   0.6     11,287    longest wait 5 ``hclk`` cycles
+   ``+test=resets``         pass   0.8     14,566    a register write takes 7 ``hclk`` cycles
+   ``+test=random +seed=1`` pass   0.6     8,208     5,033 commands, one clear; offers held 4,016,
+                                                     3,422 and 1,020
+   ``+test=random +seed=2`` pass   0.6     8,157     4,812 commands, one clear; offers held 3,226,
+                                                     4,359 and 1,192
+   ``+test=registers``      pass   0.9     9,592     longest wait 7 ``hclk`` cycles, core clock at
    ``+core_period_ns=1.6``                           1.6 ns
-   ``+test=saturation``     pass   36.1    1,049,635 saturated after 1,048,576 cycles, one update a
+   ``+test=saturation``     pass   61.0    1,049,635 saturated after 1,048,576 cycles, one update a
                                                      cycle
    ======================== ====== ======= ========= ===================================================
 
-The twelve runs of the sign-off list take about 8 seconds together in the
-sign-off command's bench check. The hotspot rate is below the two commands a
-cycle that the specification expects for 30% of the commands on one
-fingerprint (its bank is offered 0.83 commands a cycle against a limit of
-about one). The rate has no locked limit, so the run passes, and the
-shortfall stands as an open point of the RTL.
+The offers held are those of ``rsp0``, ``rsp1`` and ``free`` in that order.
+The twelve runs of the sign-off list take 10.8 seconds together, against
+the sign-off command's budget of 40 seconds. The handshake probe of every
+cycle takes about a third of that. The hotspot rate is set by the record
+port of the hot bank, as the specification (section 2.3) derives from the
+stall counters. It has no locked limit, so the run passes.
 
 The sign-off command's coverage check of 2026-12-24 (run ``cov_tb``) passed
 with 98.9% of lines (659 of 666) and 98.8% of branches (257 of 260). The
 points left are the saturation branches of the modify stage, which only
 the saturation run reaches.
 
-The mutant check of 2026-12-24 (run ``mut_tb``) caught 27 of the 30 mutants
-drawn over all modules, against a bar of 26, and 16 of the 20 drawn in
-control logic, against 14. The draw is the same as that of the first check,
-which caught 24 and 15. The cases added since then caught four more, as the
-next table shows.
+The latest mutant check, of 2026-12-24 on the bench with the handshake
+checks (run ``signoff_mut_v``, only the mutant check of
+``signoff/refcount_tracker.toml``), caught 27 of the 30 mutants drawn over
+all modules, against a bar of 26, and 17 of the 20 drawn in control logic,
+against 14. The draw is the same as that of the earlier run ``mut_tb``,
+which caught 27 and 16, and of the first check, which caught 24 and 15.
+The cases added since the first check caught five more, as the next table
+shows.
 
 .. table:: Mutants caught by the added cases
 
@@ -506,11 +630,14 @@ next table shows.
                                                   first)
    Scrub dropped when it cannot issue at once     Scrubs held back by an update of another bucket,
    (bank 3, control draw)                         after which the error is counted again
+   Free port register loaded only while           Free command due check (section 1.4), first in
+   ``free_ready`` is high (mutant 102, control    the random run with seed 1
+   draw)
    ============================================== =================================================
 
-The seven survivors of both draws are listed in the next table. The rates
-quoted for the two booked-port mutants come from runs of the check's own
-build with that mutant on.
+The six survivors of both draws in run ``signoff_mut_v`` are listed in the
+next table. The rates quoted for the two booked-port mutants come from runs
+of the check's own build with that mutant on.
 
 .. table:: Surviving mutants
 
@@ -530,11 +657,6 @@ build with that mutant on.
                                                   joins the conflict queue all the same. One hot
                                                   fingerprint in bank 4 is still accepted at 998
                                                   per 1,000 cycles
-   Free port register loaded only while           ``free_valid`` rises one cycle after
-   ``free_ready`` is high (control draw)          ``free_ready`` instead of at once. Every free
-                                                  command still leaves, and the interface has no
-                                                  rule that ``free_valid`` rises while
-                                                  ``free_ready`` is low
    Injection flag set on every command issued     A lookup issued while an injection is armed is
    while armed (bank 1, control draw)             treated as a carrier. It writes nothing, so it
                                                   only holds later commands of its bucket in the
@@ -548,8 +670,8 @@ build with that mutant on.
 
 The following points are not checked, or are checked only in part.
 
-* The saturation run takes about 1,050,000 cycles and 33 to 40 seconds,
-  which is the whole budget of the sign-off runs. It is therefore run only by
+* The saturation run takes about 1,050,000 cycles and about 61 seconds,
+  more than the whole budget of the sign-off runs. It is therefore run only by
   ``tb/run.sh`` and is not in the sign-off list of runs. No run of the
   sign-off list reaches a saturated count.
 * The counters' saturation at 2^32 - 1 is not reached.
@@ -566,9 +688,9 @@ The following points are not checked, or are checked only in part.
   fingerprint alone in its bank is held to 900 per 1,000 cycles.
 * The register crossing runs at two ratios of the clocks only, with
   ``core_clk`` at 0.8333 ns and at 1.6 ns.
-* No rule of the interface makes ``free_valid`` or ``rspN_valid`` rise while
-  the port's ready is low, so a port that waits for ready before offering
-  is not failed.
+* A response port that waits for its ready before offering is found only in
+  the latency run's cases without contention (section 2.2). Under contention
+  the bench cannot tell a waiting port from a busy bank.
 * Scan shift is simulated on the final netlist only (section 6).
 
 5. Four-state reset check
@@ -624,13 +746,20 @@ the kit's Liberty at run time, and every flip-flop and memory word starts at
 X. A script first traces each chain on the netlist from its ``scan_in`` to
 its ``scan_out``, counts the inversions (each ``SDFHx1`` inverts, as do
 inverters on the links) and compares the chain with the list that the
-stitching wrote. The pattern is twice the longest chain plus 256 bits, and
+stitching wrote. It then compares every position of every chain, with the
+inversion before it, against the scan-chain order of the hand-off views
+(*Reference-count tracker: integration*, section 8.1), and fails on any
+difference or on a missing or unreadable file. The file is read from the
+views folder (``VIEWS_DIR``), so ``make views`` must run first, as it does
+in ``make signoff``. The pattern is twice the longest chain plus 256 bits, and
 every bit that leaves a chain after its length is compared with the bit
 that entered. The 17 flip-flops with an asynchronous reset (the reset and
 bridge synchronizer stages and the five handshake output registers) are on
 no chain.
 
 The result on the routed database of run 004 is given in the table below.
+All 36,330 positions equal the scan-chain order written from the same
+database.
 
 .. table:: Scan shift on the final netlist
 
@@ -648,5 +777,51 @@ shift (4,701 wrong bits). The simulation has no delays, so hold on the shift
 paths is left to static timing in the scan-shift mode. The chain list keeps
 only each chain's first and last flip-flop, and the reorder after the clock
 tree changes the last flip-flop of six chains, which the trace reports as a
-note. A swap of links between two chains of equal length would therefore
-pass the trace, though not the shift if the inversions differ.
+note. Two neighbours that trade places in a chain still shift every bit
+correctly, so only the comparison with the scan-chain order catches them.
+A copy of that file with positions 100 and 101 of chain 3 exchanged fails
+the check with "2 positions differ from the scan order", while the shift
+passes. The positions are checked on the traced netlist, not in the
+simulation, which sees only the scan ports.
+
+7. Faults of the project's checks
+=================================
+
+Each check that ``make signoff`` runs after the sign-off command has a
+fault in the sign-off configuration. The sign-off command plants the fault
+in a copy of the project and its build, and the check must pass on a clean
+copy and fail on the damaged one with the message given in the next table.
+The faults that damage the layout run only in a release run
+(``--release``), and the reset fault runs in every sign-off run. The make
+targets take the layout stages as built (``make -o``), because the copy
+holds only the layout files that a fault names, and the stage sums would
+otherwise start the flow.
+
+.. table:: Faults of the project's checks
+
+   ====================== ==================== ============================================ ===============================
+   Fault                  Check                Planted                                      Message of the failing check
+   ====================== ==================== ============================================ ===============================
+   ``macro_turned``       ``check-floorplan``  One macro of a west column placed unmirrored ``FAIL macro-orientation``
+                                               (N) in the placed DEF
+   ``sdc_unmatched_port`` ``check-flow``       ``scan_in[9]``, which the block lacks, in    ``1 SDC queries match nothing``
+                                               the functional constraints
+   ``slvt_swap``          ``vt-mix``           Every LVT cell of the final DEF renamed to   ``FAIL slvt share`` (41.9%)
+                                               SLVT
+   ``scan_flops_swapped`` ``scan-shift``       Positions 100 and 101 of chain 3 exchanged   ``2 positions differ from the
+                                               in the final netlist                         scan order``
+   ``clock_slew_limit``   ``clock-report``     A clock-path slew limit of 90 ps on          ``pin slews over their limit``
+                                               ``core_clk``, below the 97.3 ps of the tree
+   ``credit_reset_lost``  ``reset-xcheck``     The command ports' credit reset removed      ``cmd0_ready is unknown``
+   ====================== ==================== ============================================ ===============================
+
+Every fault was seen failing in runs of the faults check alone
+(``--only faults``) on the layout of run 004. These runs used a copy of the
+configuration whose make commands were pinned to one core and read the scan
+order from a trial views folder, with the release marks dropped, because a
+release run cannot be limited to one check. The run of all six took 18
+minutes, most of them in the clock report, which runs twice. It rejected
+``sdc_unmatched_port``, because make echoes the recipe of ``check-flow``
+and with it the words of the message, so the clean copy seemed to fail too.
+The message now includes the count of unmatched queries, and a second run
+of that fault alone passed.

@@ -143,6 +143,7 @@ module refcount_tracker_tb;
   longint cycle_limit = 200000;
   longint age_limit = 4000;
   bit     monitor_on = 1'b0;
+  bit     rate_window = 1'b0;
   int     core_reset_epoch = 0;
   int     sampled_epoch = 0;
   int     local_errors = 0;
@@ -204,11 +205,18 @@ module refcount_tracker_tb;
   logic      sampled_free_valid;
   free_t     sampled_free;
 
-  // Offers not taken at the last edge, which must stay unchanged
-  bit        rsp_held [2];
-  response_t rsp_held_word [2];
-  bit        free_held;
-  free_t     free_held_word;
+  // Offers seen by the handshake checks: edges at which an output port was
+  // valid and not ready, in the order response 0, response 1, free
+  longint    offers_held [3];
+
+  // First offer of each response and free command, by tag. A FREED response
+  // makes its free command due from the edge at which it is first offered.
+  bit        response_offered [int];
+  bit        free_offered [int];
+  longint    freeing_accepted_at [int];
+  longint    free_due [int];
+  longint    longest_response_offer = 0;
+  longint    longest_free_offer = 0;
 
   // Register state seen by the bench
   logic [31:0] enable_value = 32'h7;
@@ -224,9 +232,8 @@ module refcount_tracker_tb;
     rsp_ready_percent[1] = 100;
     presenting[0] = 0;
     presenting[1] = 0;
-    rsp_held[0] = 0;
-    rsp_held[1] = 0;
-    free_held = 0;
+    foreach (offers_held[i])
+      offers_held[i] = 0;
     accepted_last[0] = 0;
     accepted_last[1] = 0;
     accepted_on_port[0] = 0;
@@ -319,14 +326,51 @@ module refcount_tracker_tb;
       fail("a handshake output is high while core_rst_n is asserted");
   endfunction
 
+  function automatic void note_response_offer(response_t word);
+    int tag;
+    tag = int'(word.tag);
+    if (!response_offered.exists(tag) && board.accepted_at.exists(tag)) begin
+      response_offered[tag] = 1;
+      if (cycle - board.accepted_at[tag] > longest_response_offer)
+        longest_response_offer = cycle - board.accepted_at[tag];
+    end
+    if (word.status == ST_FREED && board.tag_free_owed[tag] && !free_due.exists(tag))
+      free_due[tag] = cycle;
+  endfunction
+
+  function automatic void note_free_offer(free_t word);
+    int tag;
+    tag = int'(word.tag);
+    if (!free_offered.exists(tag) && freeing_accepted_at.exists(tag)) begin
+      free_offered[tag] = 1;
+      if (cycle - freeing_accepted_at[tag] > longest_free_offer)
+        longest_free_offer = cycle - freeing_accepted_at[tag];
+    end
+  endfunction
+
+  // From the edge at which a FREED response is first offered, free_valid
+  // must stay high until that free command is taken. A free port that
+  // waits for free_ready before offering fails here.
+  function automatic void check_free_due();
+    if (sampled_free_valid || free_due.num() == 0)
+      return;
+    foreach (free_due[t])
+      fail($sformatf("free_valid low with the free command of tag %03h not taken, though its FREED response was offered at cycle %0d",
+                     t, free_due[t]));
+    free_due.delete();
+  endfunction
+
+  function automatic void forget_offers();
+    response_offered.delete();
+    free_offered.delete();
+    freeing_accepted_at.delete();
+    free_due.delete();
+  endfunction
+
   function automatic void commit_core_edge();
     bit rsp_ready_now [2];
-    if (!monitor_on || !core_rst_n || sampled_epoch != core_reset_epoch) begin
-      rsp_held[0] = 0;
-      rsp_held[1] = 0;
-      free_held   = 0;
+    if (!monitor_on || !core_rst_n || sampled_epoch != core_reset_epoch)
       return;
-    end
     rsp_ready_now[0] = rsp0_ready;
     rsp_ready_now[1] = rsp1_ready;
 
@@ -343,28 +387,86 @@ module refcount_tracker_tb;
           clears_applied++;
         end
         board.accept(p, presented[p], cycle);
+        if (board.tag_free_owed[presented[p].tag])
+          freeing_accepted_at[int'(presented[p].tag)] = cycle;
         accepted_last[p] = 1;
         accepted_on_port[p]++;
         last_accept_cycle = cycle;
       end
     end
 
-    // Responses and free commands, each held until taken
+    // Responses and free commands. Holding them until taken is checked by
+    // the handshake assertions.
     for (int p = 0; p < 2; p++) begin
-      if (rsp_held[p] && (!sampled_rsp_valid[p] || sampled_rsp[p] != rsp_held_word[p]))
-        fail($sformatf("response port %0d withdrew or changed tag %03h before it was taken", p, rsp_held_word[p].tag));
-      if (sampled_rsp_valid[p] && rsp_ready_now[p])
-        board.response(p, sampled_rsp[p], cycle);
-      rsp_held[p]      = sampled_rsp_valid[p] && !rsp_ready_now[p];
-      rsp_held_word[p] = sampled_rsp[p];
+      if (sampled_rsp_valid[p]) begin
+        note_response_offer(sampled_rsp[p]);
+        if (rsp_ready_now[p]) begin
+          response_offered.delete(int'(sampled_rsp[p].tag));
+          board.response(p, sampled_rsp[p], cycle);
+        end else begin
+          offers_held[p]++;
+        end
+      end
     end
-    if (free_held && (!sampled_free_valid || sampled_free != free_held_word))
-      fail($sformatf("free port withdrew or changed tag %03h before it was taken", free_held_word.tag));
-    if (sampled_free_valid && free_ready)
-      board.free_taken(sampled_free, cycle);
-    free_held      = sampled_free_valid && !free_ready;
-    free_held_word = sampled_free;
+    if (sampled_free_valid) begin
+      note_free_offer(sampled_free);
+      if (free_ready) begin
+        free_offered.delete(int'(sampled_free.tag));
+        free_due.delete(int'(sampled_free.tag));
+        freeing_accepted_at.delete(int'(sampled_free.tag));
+        board.free_taken(sampled_free, cycle);
+      end else begin
+        offers_held[2]++;
+      end
+    end
+    check_free_due();
   endfunction
+
+  // Turns every ready input and command valid over for SAMPLE_NS after the
+  // sample, and back before the rising edge. No output may follow, because
+  // an output valid or its data must not depend on its ready in the same
+  // cycle, nor cmdN_ready on the command offered.
+  task automatic probe_outputs();
+    logic     ready_driven [3];
+    logic     valid_driven [2];
+    command_t word_driven [2];
+    ready_driven = '{rsp0_ready, rsp1_ready, free_ready};
+    valid_driven = '{cmd0_valid, cmd1_valid};
+    word_driven  = '{{cmd0_opcode, cmd0_fingerprint, cmd0_extent, cmd0_tag},
+                     {cmd1_opcode, cmd1_fingerprint, cmd1_extent, cmd1_tag}};
+    rsp0_ready = !ready_driven[0];
+    rsp1_ready = !ready_driven[1];
+    free_ready = !ready_driven[2];
+    drive_port(0, !valid_driven[0], ~word_driven[0]);
+    drive_port(1, !valid_driven[1], ~word_driven[1]);
+    #(SAMPLE_NS);
+
+    if (monitor_on && core_rst_n && sampled_epoch == core_reset_epoch) begin
+      rsp0_valid_probe: assert (rsp0_valid === sampled_rsp_valid[0]
+                                && {rsp0_tag, rsp0_status, rsp0_extent, rsp0_count} === sampled_rsp[0])
+        else fail($sformatf("rsp0_valid or its data followed rsp0_ready (valid %b, ready %b)",
+                            sampled_rsp_valid[0], ready_driven[0]));
+      rsp1_valid_probe: assert (rsp1_valid === sampled_rsp_valid[1]
+                                && {rsp1_tag, rsp1_status, rsp1_extent, rsp1_count} === sampled_rsp[1])
+        else fail($sformatf("rsp1_valid or its data followed rsp1_ready (valid %b, ready %b)",
+                            sampled_rsp_valid[1], ready_driven[1]));
+      free_valid_probe: assert (free_valid === sampled_free_valid && {free_extent, free_tag} === sampled_free)
+        else fail($sformatf("free_valid or its data followed free_ready (valid %b, ready %b)",
+                            sampled_free_valid, ready_driven[2]));
+      cmd0_ready_probe: assert (cmd0_ready === sampled_ready[0])
+        else fail($sformatf("cmd0_ready followed cmd0_valid or the command (ready %b, valid %b)",
+                            sampled_ready[0], valid_driven[0]));
+      cmd1_ready_probe: assert (cmd1_ready === sampled_ready[1])
+        else fail($sformatf("cmd1_ready followed cmd1_valid or the command (ready %b, valid %b)",
+                            sampled_ready[1], valid_driven[1]));
+    end
+
+    rsp0_ready = ready_driven[0];
+    rsp1_ready = ready_driven[1];
+    free_ready = ready_driven[2];
+    drive_port(0, valid_driven[0], word_driven[0]);
+    drive_port(1, valid_driven[1], word_driven[1]);
+  endtask
 
   initial begin : core_side
     forever begin
@@ -372,11 +474,49 @@ module refcount_tracker_tb;
       drive_core_inputs();
       #(SAMPLE_NS);
       sample_core_outputs();
+      probe_outputs();
       @(posedge core_clk);
       cycle++;
       commit_core_edge();
     end
   end
+
+  // ==========================================================================
+  // Handshake assertions
+  // ==========================================================================
+
+  // An offer not taken at an edge must still stand, with the same data, at
+  // the next edge, unless a core reset intervenes
+  property offer_held(logic valid, logic ready);
+    @(posedge core_clk) disable iff (!monitor_on || !core_rst_n)
+      valid && !ready |=> valid;
+  endproperty
+
+  property offer_stable(logic valid, logic ready, logic [71:0] word);
+    @(posedge core_clk) disable iff (!monitor_on || !core_rst_n)
+      valid && !ready |=> $stable(word);
+  endproperty
+
+  rsp0_held: assert property (offer_held(rsp0_valid, rsp0_ready))
+    else fail("rsp0_valid fell before its response was taken");
+  rsp0_stable: assert property (offer_stable(rsp0_valid, rsp0_ready, {rsp0_tag, rsp0_status, rsp0_extent, rsp0_count}))
+    else fail($sformatf("response port 0 changed its word before it was taken (now tag %03h)", rsp0_tag));
+  rsp1_held: assert property (offer_held(rsp1_valid, rsp1_ready))
+    else fail("rsp1_valid fell before its response was taken");
+  rsp1_stable: assert property (offer_stable(rsp1_valid, rsp1_ready, {rsp1_tag, rsp1_status, rsp1_extent, rsp1_count}))
+    else fail($sformatf("response port 1 changed its word before it was taken (now tag %03h)", rsp1_tag));
+  free_held: assert property (offer_held(free_valid, free_ready))
+    else fail("free_valid fell before its free command was taken");
+  free_stable: assert property (offer_stable(free_valid, free_ready, {24'h0, free_extent, free_tag}))
+    else fail($sformatf("free port changed its word before it was taken (now tag %03h)", free_tag));
+
+  // A run that relies on the assertions above must have held every port
+  function automatic void check_offers_held();
+    string names [3] = '{"response port 0", "response port 1", "free port"};
+    foreach (offers_held[i])
+      if (offers_held[i] == 0)
+        fail($sformatf("%s was never valid while not ready, so its hold checks did not act", names[i]));
+  endfunction
 
   // AHB slave idle during its reset
   initial begin : ahb_reset_check
@@ -725,6 +865,7 @@ module refcount_tracker_tb;
       accepted_last[p] = 0;
     end
     board.core_reset(tag_pool_size);
+    forget_offers();
     enable_value  = 32'h7;
     inject_fields = '0;
     clear_pending = 0;
@@ -759,9 +900,12 @@ module refcount_tracker_tb;
     released = cycle;
     while (!(cmd0_ready && cmd1_ready) && cycle - released < 3000)
       @(posedge core_clk);
-    if (!(cmd0_ready && cmd1_ready))
+    // Nothing more can be tested, and waiting for the watchdog would take
+    // longer than the sign-off command allows a run
+    if (!(cmd0_ready && cmd1_ready)) begin
       fail("command ports not ready 3,000 cycles after core reset");
-    else if (cycle - released > 300)
+      end_run();
+    end else if (cycle - released > 300)
       fail($sformatf("command ports ready %0d cycles after core reset, later than 300", cycle - released));
     else if (cycle - released < least)
       fail($sformatf("command ports ready %0d cycles after core reset, before a full table clear", cycle - released));
@@ -787,6 +931,8 @@ module refcount_tracker_tb;
     board.final_check();
     $display("SUMMARY test %s: %0d cycles, %0d accepted, %0d answered, %0d freed, longest wait %0d, %0d clears",
              test_name, cycle, board.accepted, board.answered, board.freed, board.longest_wait, clears_applied);
+    $display("SUMMARY offers held: response port 0 %0d, response port 1 %0d, free port %0d",
+             offers_held[0], offers_held[1], offers_held[2]);
     $display("SUMMARY status HIT %0d INSERTED %0d MISS %0d FULL %0d FREED %0d PINNED %0d DATA_ERROR %0d ILLEGAL %0d",
              board.status_seen[0], board.status_seen[1], board.status_seen[2], board.status_seen[3],
              board.status_seen[4], board.status_seen[5], board.status_seen[6], board.status_seen[7]);
@@ -823,7 +969,9 @@ module refcount_tracker_tb;
     start_accepted = board.accepted;
     start_freed    = board.freed;
     start_cycle    = cycle;
+    rate_window    = 1'b1;
     wait_cycles(20000);
+    rate_window    = 1'b0;
     rate = int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle));
     stream_mode = STREAM_OFF;
     $display("workload: %0d commands and %0d free commands in %0d cycles",
@@ -841,6 +989,7 @@ module refcount_tracker_tb;
 
   task automatic test_latency();
     logic [FINGERPRINT_BITS-1:0] fingerprint;
+    longint idle_latency;
     logic [3:0] opcodes [9];
     opcodes = '{OP_INSERT, OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_DECREMENT, OP_DECREMENT,
                 OP_DECREMENT, 4'd9};
@@ -871,9 +1020,32 @@ module refcount_tracker_tb;
           wait_cycles(24);
         end
 
-    $display("FIGURE idle_latency_cycles %0d", board.longest_wait);
-    if (board.longest_wait > 9)
-      fail($sformatf("idle latency %0d cycles exceeds the bound of 9", board.longest_wait));
+    idle_latency = board.longest_wait;
+
+    // Every output port not ready: the offers must come at the same edges
+    for (int p = 0; p < 2; p++)
+      for (int b = 0; b < banks; b++) begin
+        logic [FINGERPRINT_BITS-1:0] freed;
+        freed = make_fingerprint(b, below(256));
+        send(p, OP_INSERT, freed);
+        wait_quiet();
+        set_backpressure(0, 0);
+        send(p, OP_DECREMENT, freed);
+        send(1 - p, OP_LOOKUP, make_fingerprint((b + 1) % banks, below(256)));
+        wait_cycles(40);
+        set_backpressure(100, 100);
+        wait_quiet();
+        wait_cycles(24);
+      end
+
+    $display("FIGURE idle_latency_cycles %0d", idle_latency);
+    $display("latency: responses offered after at most %0d cycles and free commands after %0d, ready or not",
+             longest_response_offer, longest_free_offer);
+    if (idle_latency > 9)
+      fail($sformatf("idle latency %0d cycles exceeds the bound of 9", idle_latency));
+    if (longest_response_offer > 9 || longest_free_offer > 9)
+      fail($sformatf("offers came %0d cycles (response) and %0d cycles (free command) after acceptance, beyond 9",
+                     longest_response_offer, longest_free_offer));
   endtask
 
   // ==========================================================================
@@ -1234,7 +1406,9 @@ module refcount_tracker_tb;
     wait_cycles(500);
     start_accepted = board.accepted;
     start_cycle    = cycle;
+    rate_window    = 1'b1;
     wait_cycles(8000);
+    rate_window    = 1'b0;
     stream_mode = STREAM_OFF;
     $display("hotspot: sustained rate %0d commands per 1000 cycles with 30%% on one fingerprint (count %0d)",
              int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle)), model.count_of(hot_fingerprint));
@@ -1608,6 +1782,7 @@ module refcount_tracker_tb;
              int'((board.freed - start_freed) * 1000 / (cycle - start_cycle)));
     if (board.freed - start_freed != entries.size())
       fail($sformatf("decrement storm freed %0d entries, expected %0d", board.freed - start_freed, entries.size()));
+    check_offers_held();
   endtask
 
   // ==========================================================================
@@ -2169,6 +2344,7 @@ module refcount_tracker_tb;
     set_backpressure(100, 100);
     wait_quiet();
     look_up_all(random_set);
+    check_offers_held();
   endtask
 
   // ==========================================================================

@@ -6,17 +6,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period_ns=0.8333
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
-# Packages first, then the RTL, our memory and clock-gate models, and the bench
+# Packages first, then the RTL, our memory and clock-gate models, and the bench.
+# The stall counters read bank state by name, which the sign-off build of the
+# bench may not, so only this build binds them in.
 files="rtl/refcount_pkg.sv"
 files+=" $(ls rtl/*_pkg.sv | grep -v '^rtl/refcount_pkg.sv$')"
 files+=" $(ls rtl/*.sv | grep -v '_pkg.sv$')"
 files+=" sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv"
 files+=" tb/refcount_model.sv tb/refcount_scoreboard.sv tb/ahb_master.sv tb/refcount_tracker_tb.sv"
+files+=" tb/bank_stall_monitor.sv"
 
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module refcount_tracker_tb -Mdir "$build/obj" $files \
