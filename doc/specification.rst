@@ -72,9 +72,48 @@ single bank is accepted at about one command a cycle. The free port takes
 one free command a cycle, so the full rate also needs at most one count
 reaching zero per cycle. A hot fingerprint is combined in the conflict queue
 (section 5.4), which lets its bank retire up to four updates of it in one
-read-modify-write. With 30% of all commands aimed at one fingerprint, its
-bank is offered 0.6 + 0.7 x 2 / 6 = 0.83 commands a cycle, which stays below
-the response limit.
+read-modify-write.
+
+With 30% of the commands incrementing one fingerprint, the block accepts
+1,422 commands per 1,000 cycles. The figure comes from the hotspot run
+(``+test=hotspot``, seed 1) of the Verilator build in ``tb/run.sh``, over
+its 8,000-cycle window, and the causes below from that build's stall
+counters. The hot bank receives 0.3 + 0.7 / 6 = 0.417 of the commands, and
+its record port sets the rate. The bank issues an update in 99% of the
+slots that one update per two cycles allows, and retires 0.594 commands a
+cycle. The hot increments are combined only 1.32 to an update, because a
+conflict queue group issues as soon as the record port is free, and an
+increment that finds its fingerprint in flight and the port free issues
+alone through the bypass (rule 3 of section 5.3). The other 30% of the
+bank's commands are updates of other fingerprints, one to an update.
+``cmdN_ready`` does not depend on the command offered, so the hot bank's
+full input queue holds both ports for every bank, and the block rate is
+0.594 / 0.417 = 1.42 commands a cycle. The other five banks stand empty in 77%
+to 81% of the cycles. Two commands a cycle would need 2.25 hot increments
+to an update.
+
+The counters of the hot bank over the window are given in the table below.
+Only the record port sets the rate, and it is full because combining stays
+far below its limit.
+
+.. table:: Hot bank with 30% of the commands on one fingerprint
+
+   ============================== ===================== ========= =========
+   Resource                       Measured              Capacity  Limits
+   ============================== ===================== ========= =========
+   Record port                    3,955 updates         4,000     yes
+   Combining                      3,322 hot increments  4 to an   through
+                                  in 2,525 updates      update    the port
+   Group limit of four            22 groups of four,    4         no
+                                  21 increments past a
+                                  full group
+   Conflict queue depth           3 entries at most     8         no
+   Egress credits                 32 cycles of input    8 + 2     no
+                                  queue wait            a bank
+   Command ports                  ``cmd1_ready`` low    8,000     follows
+                                  3,680 cycles,         cycles    the bank
+                                  ``cmd0_ready`` 942
+   ============================== ===================== ========= =========
 
 3. Units
 ========
@@ -583,23 +622,25 @@ are stitched by location to keep it small.
 --------------------------------------
 
 SLVT cells may make up at most 28% of the cells. The plan held the base to
-20%. The base of run 004 has 24.3%, because timing repair in the layout is
-allowed more area for each 1% of the period than by default, and it takes
-SLVT cells where it sizes up.
-The ECO may touch at most 3% of the instances in all its rounds, so even if
-every touch adds an SLVT cell the revision stays below the limit, as the
-table below shows for the 145,112 standard cells of run 004.
+20%. Timing repair takes SLVT cells wherever it sizes up, also on paths that
+end with far more slack than they need, and run 004 had 24.3%. Since run 005
+the closing ECO of the flow moves every SLVT cell whose paths keep 100 ps of
+setup slack at 833.3 ps to its LVT twin. Those paths keep 67 ps at 800 ps,
+so none of them is a path of the revision. The ECO may touch at most 3% of
+the instances in all its rounds, so even if every touch adds an SLVT cell
+the revision stays below the limit, as the table below shows for the
+141,738 standard cells of run 005.
 
 .. table:: SLVT budget
 
    ========================================== ======= =========
    Item                                       Share   Cells
    ========================================== ======= =========
-   Limit                                      28%     40,631
-   Base, run 004                              24.3%   35,204
-   ECO instances, at most                     3%      4,353
-   After the ECO if every touch adds SLVT     27.3%   39,557
-   Room left below the limit                  0.7%    1,074
+   Limit                                      28%     39,686
+   Base, run 005                              16.7%   23,675
+   ECO instances, at most                     3%      4,252
+   After the ECO if every touch adds SLVT     19.7%   27,927
+   Room left below the limit                  8.3%    11,759
    ========================================== ======= =========
 
 8. Size and floorplan
@@ -628,6 +669,7 @@ first placement. The response egress carries the 8-entry buffers of section
    Placed, estimate                                                         33,200       90,300
    Synthesized, run 001 and later                                           36,347       106,239
    Placed and routed, run 004                                               36,347       145,112
+   Placed and routed, run 005                                               36,347       141,738
    ============================================= ====== ========== ======== ============ ========
 
 8.2 Area and core
@@ -651,6 +693,7 @@ utilization of cells and macros together.
    Core at 66% utilization                                    104,618
    Cells, synthesized                                         18,868
    Cells, routed with taps, run 004                           25,265
+   Cells, routed with taps, run 005                           25,261
    ==================================== ======== ============ ============
 
 The macros fill 48% of the core, so a 10% error in the cell area moves the
@@ -736,7 +779,7 @@ growth goes to the west strip and the spine.
 
 The core is 112,514 um2 with an aspect of 1.13. Utilization is 65.9% after
 placement, which the floorplan check holds to 66%, and 67.4% on the routed
-database of run 004. At the routed cell area, 66% would need a core of
+databases of runs 004 and 005. At the routed cell area, 66% would need a core of
 114,888 um2 (360.5 x 318.7 um at the same aspect), a die of 362.7 x
 320.8 um.
 
@@ -748,21 +791,29 @@ M4.
 
 .. table:: Power grid layers
 
-   ======== =====================================================
+   ======== ==============================================================
    Layer    Use
-   ======== =====================================================
+   ======== ==============================================================
    M1, M2   Cell rails
-   M5       Straps over the macros, down to their M4 supply pins
-   M6, M7   Straps over the cells
+   M5, M6   Straps over the macros, down to their M4 supply pins
+   M7       Straps over the cells, five pairs a tile and two more pairs
+            over each channel
    M8, M9   Mesh fed from the chip's power bumps
-   ======== =====================================================
+   ======== ==============================================================
 
 The feed is modelled as the chip's bumps over the block, with a set of
 source points on the M9 straps under each bump pad and each rail's bumps
 50 um apart. The static drop must stay within 3% of the 0.70 V supply on
-each rail, with each macro taken at 3 mW on top of its Liberty power.
-The budget is derived in the next table. The macro figures rest on the
-fakeram's typical-only model and are estimates.
+each rail, with each macro taken at 3 mW. The sign-off command adds the
+3 mW to the Liberty power of each macro (about 1.4 mW on the workload),
+so the macros are taken at about 4.4 mW each, which is on the safe side.
+The macro figures rest on the fakeram's typical-only model and are
+estimates.
+
+9.1 Budget
+----------
+
+The plan's budget is given in the next table.
 
 .. table:: IR budget at 1.20 GHz (estimate)
 
@@ -782,17 +833,71 @@ fakeram's typical-only model and are estimates.
 Gating each macro's clock by its access enable keeps the clock-pin share at
 about 45%. At two commands a cycle about 14 of the 36 macros are clocked in
 a cycle (two reads of six macros and up to two record writes), and a macro
-clocked on every cycle would add 3.2 mW. Because the tiles carry most of
-the power, the M8 and M9 straps are denser over the tiles than over the
-spine. The estimate behind finding R12 of *Reference-count tracker: design
-review* puts the drop near the limit, so the margin is small until the drop
-is first signed off.
+clocked on every cycle would add 3.2 mW.
 
-The sign-off run of run 004 measured a static drop of 3.08% on VDD and
-3.09% on VSS, over the limit, at about 216 mW. The worst VDD point lies
-where the spine meets the bottom macro row. M8 straps over the spine as
-dense as over the tiles did not lower it (3.15%), so the cause is sought in
-the straps and vias at the bottom edge of the macro rows.
+9.2 Drop for both steppings
+---------------------------
+
+The grid is frozen for the 1.25 GHz revision, so the base must leave room
+for it. The drop is linear in the instance currents, so the drop at a point
+is the sum of the part caused by the cells and the part caused by the
+macros. Solved apart on the placement of run 004 with the grid of run 005,
+the cells cause 93% to 96% of the drop at each of the worst points, because
+those points lie in rows of clock and repair buffers away from the macros.
+The revision raises the cells' dynamic power by the 4% of the clock and by
+the cells that its rounds upsize. At most 3% of the instances are touched,
+so taking each touched cell at twice its power gives at most 3% more. The
+macros' Liberty share grows by 4% and their fixed 3 mW does not.
+
+.. table:: Drop that the base may have (estimate)
+
+   ============================================================ =========
+   Item                                                         Value
+   ============================================================ =========
+   Limit of the revision                                        21.0 mV
+   Growth of the cells' part, 1.04 x 1.03                       1.07
+   Cells' share of the drop at the worst points                 96%
+   Growth of the drop at the worst points, at most              1.07
+   Drop that the base may have, 21.0 mV / 1.07                  19.6 mV
+   Same, as a share of 0.70 V                                   2.80%
+   ============================================================ =========
+
+The base is therefore closed to 2.80% on each rail, measured by the
+sign-off command at 1.20 GHz.
+
+9.3 Diagnosis and measured drop
+-------------------------------
+
+The sign-off run of run 004 measured 3.08% on VDD and 3.09% on VSS. The
+worst points lay in the channels between macro columns, at the rows next to
+the macros' edges. The router's own drop analysis, with the same bump
+points and the sign-off's instance power, gave 3.01% and 3.04% and split
+the drop by layer as in the next table. A layer's share is the fall of the
+worst drop when that layer alone is taken as ideal.
+
+.. table:: Drop by layer at the worst VDD point of run 004 (router's analysis)
+
+   ============================================== ========= =========
+   Layers taken as ideal                          Drop      Share
+   ============================================== ========= =========
+   None                                           21.1 mV   100%
+   M1 and M2 rails                                7.7 mV    64%
+   Cuts V1 to V6 (stacks from M2 to M7)           15.9 mV   25%
+   M7 straps                                      20.7 mV   2%
+   M8, M9 and their cuts (mesh)                   18.7 mV   11%
+   M4 to M6 (macro grid)                          21.0 mV   0%
+   ============================================== ========= =========
+
+Most of the drop was therefore in the rails and the stacks, not in the
+mesh. The channel's rows end at the macros' halos, so they reached only the
+single M7 pair at the channel's centre. A cell at a halo was 8 um of rail
+from its stack, and each stack in the channel carried up to 100 uA against
+about 5 uA in the spine. Two more M7 pairs over each channel, at a third of
+the channel's row width from the centre, cut the rail to under 3 um and
+share the stacks' current. On run 004's placement and currents that grid
+gives 2.18% on VDD and 1.89% on VSS in the router's analysis. The worst VDD
+point then moves to the spine, at a large clock buffer, where the rails
+carry 7.5 mV of 15.2 mV.
 
 10. Verification and sign-off
 =============================
