@@ -28,6 +28,11 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::fit
-  save_image -resolution 0.35 $::env(PICTURE_PNG)
+  # Microns a pixel: the run records keep a small picture
+  set resolution 0.35
+  if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+  }
+  save_image -resolution $resolution $::env(PICTURE_PNG)
 }
 gui::show draw_picture false

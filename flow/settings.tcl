@@ -187,6 +187,14 @@ set late_clock_delay      25
 # ECO repairs a tail and not a body of paths (ps, and percent of the limits)
 set setup_margin 30
 set hold_margin  4
+
+# The port budgets count from the register that the SDC finds at the mean
+# clock arrival, and sign-off finds it at each corner, the typical one too,
+# which the flow does not load. The command and free ports' inputs therefore
+# keep this much more hold in the flow (ps). In run 005 a free-port path met
+# hold by 7 ps in the flow, by 2.8 ps at the fast corner of sign-off, and
+# missed by 0.5 ps at its typical corner.
+set port_hold_margin 10
 set slew_margin  10
 set cap_margin   10
 
@@ -198,6 +206,7 @@ set eco_setup_margin 5
 # the closing ECO. The 1.25 GHz revision needs 33 ps more on a path, so this
 # leaves its paths alone and keeps the SLVT share for its rounds.
 set recover_slack 100
+
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -229,6 +238,7 @@ proc load_stage {odb_file {scan_enable_free 1}} {
   read_sdc $::env(DESIGN_SDC)
   if {$scan_enable_free} {
     unset_case_analysis [get_ports $::scan_enable]
+    add_port_hold_margin
   }
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -246,6 +256,14 @@ proc reload_constraints {{scan_enable_free 1}} {
   read_sdc $::env(DESIGN_SDC)
   if {$scan_enable_free} {
     unset_case_analysis [get_ports $::scan_enable]
+    add_port_hold_margin
   }
   set_propagated_clock [all_clocks]
+}
+
+# The repair view of a stage (scan enable free) also keeps the ports' extra
+# hold. Reports and checks read the constraints as sign-off does.
+proc add_port_hold_margin {} {
+  set inputs [get_ports -filter "direction == input" {cmd* rsp* free_*}]
+  set_input_delay {*}$::core_reference -min [expr {-$::port_hold_margin}] $inputs
 }
