@@ -22,6 +22,7 @@ include tools/views.mk
 include tools/simulation.mk
 include tools/checks.mk
 include tools/grid.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
