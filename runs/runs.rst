@@ -13,18 +13,25 @@ decided something stands beside this table.
 
 .. table:: Runs
 
-   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
-   Run   Change                             Stage reached  WNS (ps)  TNS (ns)   Hold(ps) Overflow   DRC       Area (um2)
-   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
-   001   first synthesis                    netlist        -266 (e)  -178.7 (e) n/a      n/a        n/a       68,537
-   002   first layout, no register fences   detailed route -350 (g)  -304.5 (g) +4.4     0          not read  not read
-   003   fences for queues and egress       GDS            -46.5     -2.01      +6.0     0          0         75,803
-   004   budgets reread, late port clocks   GDS, sign-off  +7.2      0          +10.6    0          0         75,826
-   ===== ================================== ============== ========= ========== ======== ========== ========= ==========
+   ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
+   Run   Change                             Stage reached  WNS (ps)  TNS (ns)   Hold(ps) Overflow   DRC       Area (um2) Drop VDD/VSS
+   ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
+   001   first synthesis                    netlist        -266 (e)  -178.7 (e) n/a      n/a        n/a       68,537     not run
+   002   first layout, no register fences   detailed route -350 (g)  -304.5 (g) +4.4     0          not read  not read   not run
+   003   fences for queues and egress       GDS            -46.5     -2.01      +6.0     0          0         75,803     not run
+   004   budgets reread, late port clocks   GDS, sign-off  +7.2      0          +10.6    0          0         75,826     3.08/3.09%
+   010   two more M7 pairs per channel      GDS            -12.7     -0.04      +9.7     0          0         not read   not run
+   011   late bank-select and free clocks   GDS            +5.3      0          +9.3     0          0         76,409     not run
+   012   free egress fenced north           GDS            +14.1     0          +6.4     0          0         75,822     not run
+   014   012 at the default repair price    closing ECO    -5.8      -0.01      +7.1     0          0         76,224     not run
+   005   012 with SLVT recovery             GDS, sign-off  +9.5      0          +6.3     0          0         75,822     2.28/1.83% (r)
+   ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
-route. Area counts cells and macros. The DRC column is the router's own count
-after detailed routing; sign-off's deck is run in the records.
+route, (r) the router's drop analysis with the sign-off's instance power.
+Runs 010 to 014 are trials of run 005, named by their build folders. Area
+counts cells and macros. The DRC column is the router's own count after
+detailed routing; sign-off's deck is run in the records.
 
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
