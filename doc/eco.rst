@@ -46,8 +46,8 @@ touch adds an SLVT cell.
    ============================================ =========
    Item                                         Cells
    ============================================ =========
-   Standard cells of the base, run 004          145,112
-   Budget, 3%                                   4,353
+   Standard cells of the base, run 006          142,219
+   Budget, 3%                                   4,266
    ============================================ =========
 
 2. Rounds
@@ -301,3 +301,56 @@ was seen to fail its check on a damaged copy of the first trial's DEFs, and
 none was run through the sign-off command. The trial's round 2 tried each
 cell at the sizes of its own flavour alone, and the SLVT sizes were added to
 the rule after it.
+
+5. Rounds on run 006
+====================
+
+Run 006 is the base that ships. The rounds were run on it with
+``make eco-rounds`` at 8 threads. Timing is the flow's, on the round's own
+extracted wires, and the sign-off command has not yet timed the revision.
+
+.. table:: Functional mode at 800 ps, run 006
+
+   ============ ============ ============ ============ ============
+   Layout       Setup, slow  TNS, slow    Hold, slow   Hold, fast
+   ============ ============ ============ ============ ============
+   Base         -24.76 ps    -1,759.7 ps  +23.18 ps    +8.39 ps
+   Round 1      -11.98 ps    -26.0 ps     +10.52 ps    +5.56 ps
+   Round 2      -11.03 ps    -11.4 ps     +10.33 ps    +5.17 ps
+   Round 3      -11.03 ps    -11.4 ps     +10.33 ps    +5.17 ps
+   ============ ============ ============ ============ ============
+
+Round 1 swapped 2,316 cells to SLVT in six passes, and three swaps were
+held back for hold. Round 2 slowed six clock buffers and resized twelve
+cells, and nine cells moved in legalization. Round 3 resized three cells
+for hold on the shift paths, which it times with the scan enable free. The
+instance counts against the base are given in the next table.
+
+.. table:: Touched instances, run 006
+
+   ======== ======= ======= ======== ====== ========= ===== =====
+   Round    Added   Removed Resized  Moved  Vt swaps  Total SLVT
+   ======== ======= ======= ======== ====== ========= ===== =====
+   Round 1  0       0       2,316    0      2,316     2,316
+   Round 2  0       0       2,334    9      2,323     2,343
+   Round 3  0       0       2,336    9      2,322     2,345 18.6%
+   ======== ======= ======= ======== ====== ========= ===== =====
+
+The budget is 4,266 instances (3% of the base's 142,219 standard cells), so
+1.65% was used. The netlist of each round was proved equal to the RTL by
+the equivalence tool, and the grid and macro check passed after each round.
+
+Two ends stay late after round 3, both enables of a bank's issue clock gate
+(bank 2 at -11.03 ps, bank 3 at -0.37 ps). The gate is clocked at a leaf of
+the tree, 230 ps before the input-queue register that launches the enable,
+and the 14 gates of the path are SLVT except two, which neither a swap nor
+a resize improved once the nets were routed again. The paths that the gated
+issue registers launch keep 34 ps or more at 800 ps, so a delay of about
+15 ps on the gate's own clock pin would close the end. A trial in round 3
+put a BUFx2 on that pin where the router chose, and the worst setup fell to
+-23.5 ps, because the buffer's delay with the new wire exceeded what the
+launched paths could give. The delay must be sized to the gate's place
+with the round's extracted wires, which is not done yet, so the trial was
+not kept.
+The revision therefore does not meet 800 ps yet, and ``signoff/pending``
+lists it with this figure.

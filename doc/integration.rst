@@ -12,8 +12,8 @@ Reference-count tracker: integration
 The reference-count tracker is a hard block of the storage-array controller,
 placed once in the chip. It sits between the fingerprint engine, which abuts
 its west edge, and the extent allocator across the die, and it is configured
-over AHB-Lite. It is delivered as a routed ASAP7 layout with a core of about
-345 x 304 um, in two steppings. Its ports and visible behaviour are given in
+over AHB-Lite. It is delivered as a routed ASAP7 layout with a die of
+358.94 x 317.52 um (core 356.78 x 315.36 um), in two steppings. Its ports and visible behaviour are given in
 *Reference-count tracker: interface*, and its architecture in
 *Reference-count tracker: specification*.
 
@@ -41,7 +41,8 @@ itself.
 The port budgets of section 4 count from the mean clock arrival at the
 block's port registers. The insertion delay of each clock inside the block
 is given in the Liberty views, and the chip balances the registers that
-face the block against it. Measured: see runs/.
+face the block against it. ``make clock-report`` gives the insertion,
+skew and macro lead of each layout by corner and mode.
 
 3. Resets
 =========
@@ -207,9 +208,23 @@ straight from the chip's power bumps over the block, with each rail's bumps
 The block's share of the IR budget is the whole 3% of 0.70 V (21 mV), from
 the feed points on its M9 straps to every cell and macro pin. Any drop
 above M9, in the bumps, the package or the chip's grid, adds to it and must
-be budgeted by the chip. The block draws about 210 mW at 1.20 GHz, with each
-macro taken at 3 mW above its Liberty power. This figure is an estimate that
-rests on the SRAM's typical-only model. Measured: see runs/.
+be budgeted by the chip. The figures of each stepping are given in the next
+table, with each macro taken at 3 mW above its Liberty power. They rest on
+the SRAM's typical-only model and are estimates.
+
+.. table:: Power and drop by stepping
+
+   ============== =========== ============================= ==========================
+   Stepping       core_clk    Power on the workload         Static drop, VDD / VSS
+   ============== =========== ============================= ==========================
+   First          1.20 GHz    214 mW (run 005, sign-off's   2.28% / 1.83% (run 005,
+                              instance power)               router's analysis)
+   Second         1.25 GHz    not measured                  not measured
+   ============== =========== ============================= ==========================
+
+The cells cause over 90% of the drop at the worst points, so the second
+stepping's drop is expected about 7% above the first's (4% clock and at most
+3% from upsized cells), which the specification, section 9.2, budgets.
 
 10. Hand-off views
 ==================
@@ -346,5 +361,11 @@ both.
    ============== ============= ===================================================
 
 Each ECO round is a script on the routed base, delivered with a note of what
-it changed. The second stepping's timing views differ from the first, and
-the chip must be timed with the views of the stepping it is built for.
+it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
+run 006 touched 2,345 instances: 2,322 threshold swaps, 14 other resizes
+and 9 cells moved, with no cell added or removed, and no supply wire or
+macro changed. The second stepping's netlist, Liberty and SPEF therefore
+differ from the first, while its LEF, pins and scan order do not,
+and the chip must be timed with the views of the stepping it is built for
+(``build/views/base/`` and ``build/views/eco/``). The second stepping does
+not meet 800 ps yet: the flow reads -11.0 ps on one clock-gate enable.
