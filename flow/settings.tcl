@@ -190,17 +190,21 @@ set hold_margin  4
 
 # The port budgets count from the register that the SDC finds at the mean
 # clock arrival, and sign-off finds it at each corner, the typical one too,
-# which the flow does not load. The command and free ports' inputs therefore
-# keep this much more hold in the flow (ps). In run 005 a free-port path met
-# hold by 7 ps in the flow, by 2.8 ps at the fast corner of sign-off, and
-# missed by 0.5 ps at its typical corner.
-set port_hold_margin 10
+# which the flow does not load. The free port's inputs reach registers that
+# the tree builds late, so they keep this much more hold in the flow (ps).
+# In run 005 such a path met hold by 7 ps in the flow, by 2.8 ps at the fast
+# corner of sign-off, and missed by 0.5 ps at its typical corner. Given to
+# the command ports too (trial 016), it put hold buffers on every fingerprint
+# bit beside the command ingress and raised the drop there to 3.8%.
+set port_hold_margin  10
+set port_hold_inputs  {free_*}
 set slew_margin  10
 set cap_margin   10
 
 # The closing ECO on extracted wires keeps this much setup in hand (ps),
-# because the flow's extraction and sign-off's differ by a few ps
-set eco_setup_margin 5
+# because the flow's extraction and sign-off's differ. On one path of the
+# revision's first trial sign-off read 9 ps less than the flow.
+set eco_setup_margin 10
 
 # SLVT cells whose paths keep this much setup slack (ps) go back to LVT in
 # the closing ECO. The 1.25 GHz revision needs 33 ps more on a path, so this
@@ -264,6 +268,6 @@ proc reload_constraints {{scan_enable_free 1}} {
 # The repair view of a stage (scan enable free) also keeps the ports' extra
 # hold. Reports and checks read the constraints as sign-off does.
 proc add_port_hold_margin {} {
-  set inputs [get_ports -filter "direction == input" {cmd* rsp* free_*}]
+  set inputs [get_ports -filter "direction == input" $::port_hold_inputs]
   set_input_delay {*}$::core_reference -min [expr {-$::port_hold_margin}] $inputs
 }
