@@ -46,8 +46,8 @@ touch adds an SLVT cell.
    ============================================ =========
    Item                                         Cells
    ============================================ =========
-   Standard cells of the base, run 006          142,219
-   Budget, 3%                                   4,266
+   Standard cells of the base, run 007          141,612
+   Budget, 3%                                   4,248
    ============================================ =========
 
 2. Rounds
@@ -302,55 +302,65 @@ none was run through the sign-off command. The trial's round 2 tried each
 cell at the sizes of its own flavour alone, and the SLVT sizes were added to
 the rule after it.
 
-5. Rounds on run 006
+5. Rounds on run 007
 ====================
 
-Run 006 is the base that ships. The rounds were run on it with
+Run 007 is the base that ships. The rounds were run on it with
 ``make eco-rounds`` at 8 threads. Timing is the flow's, on the round's own
 extracted wires, and the sign-off command has not yet timed the revision.
 
-.. table:: Functional mode at 800 ps, run 006
+.. table:: Functional mode at 800 ps, run 007
 
    ============ ============ ============ ============ ============
    Layout       Setup, slow  TNS, slow    Hold, slow   Hold, fast
    ============ ============ ============ ============ ============
-   Base         -24.76 ps    -1,759.7 ps  +23.18 ps    +8.39 ps
-   Round 1      -11.98 ps    -26.0 ps     +10.52 ps    +5.56 ps
-   Round 2      -11.03 ps    -11.4 ps     +10.33 ps    +5.17 ps
-   Round 3      -11.03 ps    -11.4 ps     +10.33 ps    +5.17 ps
+   Base         -32.15 ps    -2,536.3 ps  +26.28 ps    +8.00 ps
+   Round 1      -12.41 ps    -40.6 ps     +6.56 ps     +4.21 ps
+   Round 2      -13.97 ps    -42.8 ps     +6.56 ps     +4.21 ps
+   Round 3      -13.97 ps    -42.8 ps     +6.56 ps     +4.21 ps
    ============ ============ ============ ============ ============
 
-Round 1 swapped 2,316 cells to SLVT in six passes, and three swaps were
-held back for hold. Round 2 slowed six clock buffers and resized twelve
-cells, and nine cells moved in legalization. Round 3 resized three cells
-for hold on the shift paths, which it times with the scan enable free. The
-instance counts against the base are given in the next table.
+Round 1 swapped 2,434 cells to SLVT, and three swaps were held back for
+hold. Round 2 slowed no clock buffer, resized thirteen cells and moved nine
+in legalization; its choice was made on the wires before routing, and the
+routed result lost 1.6 ps against round 1. Round 3 found no end under the
+hold margin. The instance counts against the base are given in the next
+table.
 
-.. table:: Touched instances, run 006
+.. table:: Touched instances, run 007
 
    ======== ======= ======= ======== ====== ========= ===== =====
    Round    Added   Removed Resized  Moved  Vt swaps  Total SLVT
    ======== ======= ======= ======== ====== ========= ===== =====
-   Round 1  0       0       2,316    0      2,316     2,316
-   Round 2  0       0       2,334    9      2,323     2,343
-   Round 3  0       0       2,336    9      2,322     2,345 18.6%
+   Round 1  0       0       2,434    0      2,434     2,434
+   Round 2  0       0       2,447    9      2,435     2,456
+   Round 3  0       0       2,447    9      2,435     2,456 17.0%
    ======== ======= ======= ======== ====== ========= ===== =====
 
-The budget is 4,266 instances (3% of the base's 142,219 standard cells), so
-1.65% was used. The netlist of each round was proved equal to the RTL by
+The budget is 4,248 instances (3% of the base's 141,612 standard cells), so
+1.73% was used. The netlist of each round was proved equal to the RTL by
 the equivalence tool, and the grid and macro check passed after each round.
 
-Two ends stay late after round 3, both enables of a bank's issue clock gate
-(bank 2 at -11.03 ps, bank 3 at -0.37 ps). The gate is clocked at a leaf of
-the tree, 230 ps before the input-queue register that launches the enable,
-and the 14 gates of the path are SLVT except two, which neither a swap nor
-a resize improved once the nets were routed again. The paths that the gated
-issue registers launch keep 34 ps or more at 800 ps, so a delay of about
-15 ps on the gate's own clock pin would close the end. A trial in round 3
-put a BUFx2 on that pin where the router chose, and the worst setup fell to
--23.5 ps, because the buffer's delay with the new wire exceeded what the
-launched paths could give. The delay must be sized to the gate's place
-with the round's extracted wires, which is not done yet, so the trial was
-not kept.
+Five ends stay late after round 3: the enables of the issue clock gates of
+banks 3 and 2 (-13.97 and -9.32 ps), the ready registers of both command
+ingresses (-10.73 and -7.22 ps) and one more. The issue gates are clocked
+at a leaf of the tree, about 230 ps before the input-queue registers that
+launch their enables, and nearly every gate on these paths is SLVT
+already. The ready registers end the longest paths from the command ports.
 The revision therefore does not meet 800 ps yet, and ``signoff/pending``
 lists it with this figure.
+
+5.1 Rounds on run 006
+---------------------
+
+The rounds were first run on run 006, which was not kept. They touched
+2,345 instances (2,316 swaps in round 1, six slower clock buffers and twelve
+resizes in round 2, three resizes in round 3) and left -11.03 ps at the
+enable of bank 2's issue clock gate. On that layout the paths that the
+gated issue registers launch kept 34 ps or more at 800 ps, so a delay of
+about 15 ps on the gate's own clock pin would close the end. A trial in
+round 3 put a BUFx2 on that pin where the router chose, and the worst setup
+fell to -23.5 ps, because the buffer's delay with the new wire exceeded
+what the launched paths could give. The delay must be sized to the gate's
+place with the round's extracted wires, which is not done yet, so the trial
+was not kept.

@@ -362,10 +362,10 @@ both.
 
 Each ECO round is a script on the routed base, delivered with a note of what
 it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
-run 006 touched 2,345 instances: 2,322 threshold swaps, 14 other resizes
+run 007 touched 2,456 instances: 2,435 threshold swaps, 12 other resizes
 and 9 cells moved, with no cell added or removed, and no supply wire or
 macro changed. The second stepping's netlist, Liberty and SPEF therefore
 differ from the first, while its LEF, pins and scan order do not,
 and the chip must be timed with the views of the stepping it is built for
 (``build/views/base/`` and ``build/views/eco/``). The second stepping does
-not meet 800 ps yet: the flow reads -11.0 ps on one clock-gate enable.
+not meet 800 ps yet: the flow reads -14.0 ps on a clock-gate enable.

@@ -629,19 +629,19 @@ setup slack at 833.3 ps to its LVT twin. Those paths keep 67 ps at 800 ps,
 so none of them is a path of the revision. The ECO may touch at most 3% of
 the instances in all its rounds, so even if every touch adds an SLVT cell
 the revision stays below the limit, as the table below shows for the
-142,219 standard cells of run 006. The rounds on run 006 used 2,345
-instances and left 18.6% SLVT.
+141,612 standard cells of run 007. The rounds on run 007 used 2,456
+instances and left 17.0% SLVT.
 
 .. table:: SLVT budget
 
    ========================================== ======= =========
    Item                                       Share   Cells
    ========================================== ======= =========
-   Limit                                      28%     39,821
-   Base, run 006                              17.0%   24,179
-   ECO instances, at most                     3%      4,266
-   After the ECO if every touch adds SLVT     20.0%   28,445
-   Room left below the limit                  8.0%    11,376
+   Limit                                      28%     39,651
+   Base, run 007                              15.2%   21,575
+   ECO instances, at most                     3%      4,248
+   After the ECO if every touch adds SLVT     18.2%   25,823
+   Room left below the limit                  9.8%    13,828
    ========================================== ======= =========
 
 8. Size and floorplan
@@ -670,7 +670,7 @@ first placement. The response egress carries the 8-entry buffers of section
    Placed, estimate                                                         33,200       90,300
    Synthesized, run 001 and later                                           36,347       106,239
    Placed and routed, run 004                                               36,347       145,112
-   Placed and routed, run 006                                               36,347       142,219
+   Placed and routed, run 007                                               36,347       141,612
    ============================================= ====== ========== ======== ============ ========
 
 8.2 Area and core
@@ -694,7 +694,7 @@ utilization of cells and macros together.
    Core at 66% utilization                                    104,618
    Cells, synthesized                                         18,868
    Cells, routed with taps, run 004                           25,265
-   Cells, routed with taps, run 006                           25,177
+   Cells, routed with taps, run 007                           25,076
    ==================================== ======== ============ ============
 
 The macros fill 48% of the core, so a 10% error in the cell area moves the
@@ -780,7 +780,7 @@ growth goes to the west strip and the spine.
 
 The core is 112,514 um2 with an aspect of 1.13. Utilization is 65.9% after
 placement, which the floorplan check holds to 66%, and 67.4% on the routed
-databases of runs 004 and 006. At the routed cell area, 66% would need a core of
+database of run 004 and 67.2% on that of run 007. At the routed cell area, 66% would need a core of
 114,888 um2 (360.5 x 318.7 um at the same aspect), a die of 362.7 x
 320.8 um.
 

@@ -43,12 +43,12 @@ sdc  = ["constraints/scan_shift.sdc"]
 start = "$base/6_final.def"
 keep  = ["ports", "logic", "pins", "pin_order", "outline"]
 
-# At most 3% of the base's 142,219 standard cells (run 006), taps and
+# At most 3% of the base's 141,612 standard cells (run 007), taps and
 # fillers aside, in all rounds together
 [[goal]]
 figure = "eco_touched_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 4266
+max    = 4248
 
 # ----------------------------------------------------------------------------
 # Faults of the revision's own checks
