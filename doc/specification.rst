@@ -900,6 +900,30 @@ gives 2.18% on VDD and 1.89% on VSS in the router's analysis. The worst VDD
 point then moves to the spine, at a large clock buffer, where the rails
 carry 7.5 mV of 15.2 mV.
 
+The drop measured on the later layouts is given in the next table. All
+figures are the router's analysis with the sign-off command's instance
+power of the same layout; the sign-off command's own drop check has not run
+on them.
+
+.. table:: Drop of the base's layouts (router's analysis)
+
+   ========== =========== =========== =========================================
+   Run        VDD         VSS         Worst VDD point
+   ========== =========== =========== =========================================
+   005        2.28%       1.83%       Spine, west end, (45.3, 24.6) um
+   006        3.80%       3.32%       Command ingress, (37.8, 24.6) um
+   007        3.62%       3.12%       Command ingress, (37.7, 24.6) um
+   ========== =========== =========== =========================================
+
+In runs 006 and 007 the cells in the 15 x 10 um around the worst point drew
+1.8 mW against 0.85 mW in run 005, most of it in the command ports' input
+buffers and the hold buffers of the fingerprint bits, which switch on most
+cycles. The rails carry two thirds of that drop. M7 pairs at half the pitch
+over the spine's west end took run 007's drop to 2.51% and 2.05% on the same
+placement, but the layout built with them (trial 019) missed setup by
+15.7 ps and hold by 5.1 ps, so the grid of run 007 is the one of run 005 and
+the base does not meet the 2.80% of section 9.2 yet.
+
 10. Verification and sign-off
 =============================
 

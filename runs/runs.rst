@@ -25,11 +25,18 @@ decided something stands beside this table.
    012   free egress fenced north           GDS            +14.1     0          +6.4     0          0         75,822     not run
    014   012 at the default repair price    closing ECO    -5.8      -0.01      +7.1     0          0         76,224     not run
    005   012 with SLVT recovery             GDS, sign-off  +9.5      0          +6.3     0          0         75,822     2.28/1.83% (r)
+   015   005, closing ECO hold margin 12 ps GDS            +3.5      0          +12.5    0          0         not read   not run
+   006   005, ports keep 10 ps more hold    GDS            -0.3      not read   +6.0     0          0         75,738     3.80/3.32% (r)
+   017   006, free port's hold alone        GDS            +1.2      0          +8.1     0          0         not read   not run
+   007   017, closing ECO keeps 10 ps       GDS            +1.2      0          +8.1     0          0         75,637     3.62/3.12% (r)
+   019   007, half-pitch M7 at the west end GDS            -15.7     -0.05      -5.1     0          0         not read   not run
    ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
 route, (r) the router's drop analysis with the sign-off's instance power.
-Runs 010 to 014 are trials of run 005, named by their build folders. Area
+Runs 010 to 019 are trials of runs 005 to 007, named by their build
+folders. From run 006 on, the WNS is the flow's check of the routed
+database (``make check-flow``). Area
 counts cells and macros. The DRC column is the router's own count after
 detailed routing; sign-off's deck is run in the records.
 

@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------------
+.. 007_base_free_port_hold.rst    Base with the free port's extra hold
+.. ----------------------------------------------------------------------------
+
+==============================================
+Run 007: extra hold on the free port only
+==============================================
+
+.. image:: 007_base_free_port_hold.png
+
+Run 007 is the layout of commit ``a8bee92`` (RTL of commit ``d89f0e4``),
+built by ``make route gds`` at 8 threads, and it is the base that ships and
+that the 1.25 GHz revision is built on. It is run 005 with two changes to
+the flow's settings.
+
+1. Changes
+==========
+
+* Only the free port's inputs keep the flow's extra 10 ps of hold. Their
+  registers are built 25 ps late on the tree, and run 005 missed hold at
+  the typical corner on one of their paths by 0.5 ps (record of run 006).
+  Given to every input of the core clock, the same margin raised the drop
+  beside the command ingress to 3.8% (run 006).
+* The closing ECO keeps 10 ps of setup in hand instead of 5 ps, because
+  sign-off read one path of the revision's first trial 9 ps worse than the
+  flow did. It changed the result by 0.02 ps against the same layout with
+  5 ps (trial 017), since the repair stops at the same end.
+
+2. Results
+==========
+
+The flow's figures are compared with runs 005 and 006 in the next table
+(slow corner, 833.3 ps, the flow's check of the routed database).
+
+.. table:: Runs 005, 006 and 007
+
+   ============================== ========== ========== ==========
+   Figure                         Run 005    Run 006    Run 007
+   ============================== ========== ========== ==========
+   WNS, 833.3 ps (ps)             +9.5       -0.3       +1.2
+   Hold (ps)                      +6.3       +6.0       +8.1
+   WNS at 800 ps (ps)             -23.8      -24.8      -32.2
+   TNS at 800 ps (ns)             -0.99      -1.76      -2.54
+   Standard cells                 141,738    142,219    141,612
+   Hold buffers                   6,833      8,871      8,611
+   SLVT share                     16.7%      17.0%      15.2%
+   Cell and macro area (um2)      75,822     75,738     75,637
+   Router violations              0          0          0
+   Drop VDD / VSS (router)        2.28/1.83% 3.80/3.32% 3.62/3.12%
+   ============================== ========== ========== ==========
+
+The worst setup end of run 007 is inside bank 4 (``u_update.event_corrected``),
+which the closing ECO could not raise further. The slack at 800 ps is
+measured by the revision's first round on its own extracted wires.
+
+.. table:: Standard cells of run 007 by origin
+
+   ================================ ==========
+   Origin                           Cells
+   ================================ ==========
+   Synthesized logic                65,092
+   Scan flip-flops                  36,330
+   Port buffers                     621
+   Clock tree                       2,713
+   Setup and slew repair            28,245
+   Hold buffers, functional paths   6,533
+   Hold buffers, scan input nets    2,078
+   Total                            141,612
+   ================================ ==========
+
+3. Static drop
+==============
+
+The router's drop analysis with the sign-off command's instance power of
+run 007 (216.5 mW in its power check) reads 3.62% on VDD and 3.12% on VSS,
+over the limit and over the 2.80% that the base may have. The worst point
+lies at the command ingress at the west end of the spine, at (37.7, 24.6)
+um, as the map below shows (red is 21 mV). The next table splits it by
+layer.
+
+.. image:: 007_drop_vdd.png
+
+.. table:: Drop at run 007's worst VDD point by layer (router's analysis)
+
+   ============================== =========
+   Layers taken as ideal          Drop
+   ============================== =========
+   None                           25.33 mV
+   M1 and M2 rails                8.85 mV
+   V1 to V6 (stacks to M7)        19.88 mV
+   M7                             14.60 mV
+   M8, M9 and their cuts          16.41 mV
+   ============================== =========
+
+The cells within 15 x 10 um of the point draw 1.77 mW, against 0.85 mW at
+the same place in run 005, most of it in the command ports' input buffers
+(0.55 mW) and hold buffers (0.34 mW). M7 pairs at half the pitch from the
+core's west edge to the first channel took the drop on this placement and
+these currents to 2.51% and 2.05%. Built into a layout (trial 019) they
+changed placement and routing in the command ingress, which then missed
+setup by 15.7 ps and hold by 5.1 ps in the flow, so they were not kept.
+
+4. Sign-off
+===========
+
+The sign-off command has not timed run 007 in full. Run 005, whose stages
+up to the clock tree are the same, passed setup and hold at every corner
+in sign-off except the hold that run 007 mends.
+
+5. What failed or went unchecked
+================================
+
+No whole sign-off run was made on run 007, so the sign-off record
+(``runs/signoff.csv``) has no row, and the sign-off command's own drop
+check was not run on it. The drop is over its limit by the router's
+analysis. The setup slack of +1.2 ps in the flow is thin. Why the cells at
+the command ingress draw twice the power of run 005 was not traced.
