@@ -103,9 +103,13 @@ setup by 15.7 ps and hold by 5.1 ps in the flow, so they were not kept.
 4. Sign-off
 ===========
 
-The sign-off command has not timed run 007 in full. Run 005, whose stages
-up to the clock tree are the same, passed setup and hold at every corner
-in sign-off except the hold that run 007 mends.
+The sign-off command's timing check passed on run 007 in both modes at
+every corner, the typical-corner hold of run 005 included:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 3268 s
+   figures: period_ns=0.8333 setup_slack_ns=0.012784 hold_slack_ns=0.006239
 
 5. What failed or went unchecked
 ================================
