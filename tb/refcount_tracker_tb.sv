@@ -474,7 +474,12 @@ module refcount_tracker_tb;
       drive_core_inputs();
       #(SAMPLE_NS);
       sample_core_outputs();
-      probe_outputs();
+      // The workload run is the activity source of the power figure: its
+      // inputs toggle only as the traffic does. The probe's two flips a
+      // cycle on every input would count as traffic there (2.5 toggles a
+      // cycle instead of 0.5), so the other ten runs carry the probe.
+      if (test_name != "workload")
+        probe_outputs();
       @(posedge core_clk);
       cycle++;
       commit_core_edge();
