@@ -15,12 +15,24 @@ set before [cell_snapshot]
 # Each edit is tried on one cell at a time, the worst end first, and kept
 # only if it lowers the shortfall of the ends under the setup margin
 # without lowering the worst setup slack or taking hold under its margin.
-# First the clock buffer that drives only the registers of a late end goes
-# to a slower flavour, so that they capture later. Then every cell on a
-# late path is tried at the other sizes of its own flavour and of SLVT,
-# which also reaches the cells that round 1 held back for hold.
+# First a clock gate whose enable ends a late path goes to the SLVT
+# flavour of its own size, which sets up in less time; round 1 leaves
+# gates alone, since they belong to the tree. The SLVT gate also passes
+# the clock sooner, so the buffer at the root of its branch is tried at
+# its slower flavour with it, which gives the registers behind the gate
+# back their capture time. Then the clock buffer that
+# drives only the registers of a late end goes to a slower flavour, so
+# that they capture later. A register that shares its clock buffer with
+# others gets a buffer of its own on its clock pin instead, the fastest of
+# delay_buffer_cells that serves, if the paths that it launches have the
+# slack to give. Then every cell on a late path is tried at the other
+# sizes of its own flavour and of SLVT, which also reaches the cells that
+# round 1 held back for hold.
 set least_gain  0.1
 set edit_passes 5
+
+# Buffers for a register's own clock, from the least delay to the most
+set delay_buffer_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 # This round may spend a sixth of the ECO's touch budget of 3%
 set edit_limit [expr {int(0.005 * [standard_cell_count])}]
@@ -88,6 +100,122 @@ proc setup_shortfall {} {
   return $total
 }
 
+proc gate_twin {master_name} {
+  if {![regexp {^(ICG.+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
+# The buffer that the gate's output drives alone, or ""
+proc gated_root_buffer {gate} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set root [[lindex $loads 0] instance]
+  if {![get_property [get_lib_cells -of_objects $root] is_buffer]} {
+    return ""
+  }
+  return $root
+}
+
+# Tries each set of {instance master} pairs and keeps the best, or none,
+# under the same bars as try_masters. Returns the set kept, or {}.
+proc try_edit_sets {edit_sets} {
+  set best {}
+  set best_shortfall [setup_shortfall]
+  set floor_setup [worst_setup]
+  set floor_hold [expr {min([worst_hold], $::hold_margin)}]
+  foreach edits $edit_sets {
+    set undo {}
+    foreach {inst master_name} $edits {
+      lappend undo $inst [get_property $inst ref_name]
+      replace_cell $inst $master_name
+    }
+    set shortfall [setup_shortfall]
+    if {$shortfall < $best_shortfall - $::least_gain
+        && [worst_setup] >= $floor_setup - 0.01 && [worst_hold] >= $floor_hold} {
+      set best $edits
+      set best_shortfall $shortfall
+    }
+    foreach {inst master_name} $undo {
+      replace_cell $inst $master_name
+    }
+  }
+  foreach {inst master_name} $best {
+    replace_cell $inst $master_name
+  }
+  return $best
+}
+
+# The clock pin of a register, or ""
+proc register_clock_pin {register} {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Tries each buffer cell on the register's clock pin, placed on the
+# register, and keeps the first that meets the setup margin at the
+# register, else the one that lowers the shortfall most, under the same
+# bars as try_masters. Returns the new buffer's name, or "".
+proc try_clock_delay {register cells} {
+  set clock_pin [register_clock_pin $register]
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set location [[[ord::get_db_block] findInst [get_full_name $register]] getLocation]
+  set location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  set best ""
+  set best_shortfall [setup_shortfall]
+  set floor_setup [worst_setup]
+  set floor_hold [expr {min([worst_hold], $::hold_margin)}]
+  foreach cell $cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location $location \
+                  -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+    set shortfall [setup_shortfall]
+    set kept [expr {$shortfall < $best_shortfall - $::least_gain
+                    && [worst_setup] >= $floor_setup - 0.01 && [worst_hold] >= $floor_hold}]
+    set name [get_full_name $buffer]
+    if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+      error "no buffer to take back on [get_full_name $clock_pin]"
+    }
+    remove_buffers [list $name]
+    if {$kept} {
+      set best $cell
+      set best_shortfall $shortfall
+      if {[register_end_slack $register] >= $::revision_setup_margin} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set buffer [insert_buffer -buffer_cell $best -load_pins [list $clock_pin] -location $location \
+                -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+  return [get_full_name $buffer]
+}
+
+# Worst setup slack at the register's data pins
+proc register_end_slack {register} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -scenes slow -path_delay max -to $register -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
 # Tries each master on the instance and keeps the best, or the old one
 proc try_masters {inst masters} {
   set master_name [get_property $inst ref_name]
@@ -112,8 +240,35 @@ proc try_masters {inst masters} {
 # Clock skew
 # ----------------------------------------------------------------------------
 
-# A slower clock buffer keeps its footprint, so these swaps are made before
-# the routing session and leave every wire as it is
+# A gate's SLVT twin and a slower clock buffer keep their footprints, so
+# these swaps are made before the routing session and leave every wire as
+# it is
+set gated [dict create]
+set gate_cells 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $revision_setup_margin -sort_by_slack] {
+  set gate [[get_property $path_end endpoint] instance]
+  if {$gate eq "NULL" || [dict exists $gated [get_full_name $gate]]} {
+    continue
+  }
+  set twin_name [gate_twin [get_property $gate ref_name]]
+  if {$twin_name eq ""} {
+    continue
+  }
+  set edit_sets [list [list $gate $twin_name]]
+  set root [gated_root_buffer $gate]
+  if {$root ne "" && [set root_twin [slower_twin [get_property $root ref_name]]] ne ""} {
+    lappend edit_sets [list $gate $twin_name $root $root_twin]
+  }
+  set kept [try_edit_sets $edit_sets]
+  if {[llength $kept] > 0} {
+    dict set gated [get_full_name $gate] $kept
+    incr gate_cells [expr {[llength $kept] / 2}]
+  }
+}
+puts [format "ECO clock gates to SLVT %d, with %d branch roots slower, worst setup %.2f ps, hold %.2f ps" \
+        [dict size $gated] [expr {$gate_cells - [dict size $gated]}] [worst_setup] [worst_hold]]
+
 set skewed [dict create]
 for {set pass 1} {$pass <= $edit_passes} {incr pass} {
   set kept 0
@@ -148,6 +303,32 @@ for {set pass 1} {$pass <= $edit_passes} {incr pass} {
 remove_fillers
 global_route -start_incremental
 
+# Own clock buffers for the registers still late
+set delayed [dict create]
+for {set pass 1} {$pass <= $edit_passes} {incr pass} {
+  set kept 0
+  set late_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                   -slack_max $revision_setup_margin -sort_by_slack]
+  foreach path_end $late_ends {
+    set register [[get_property $path_end endpoint] instance]
+    if {$register eq "NULL" || [dict exists $delayed [get_full_name $register]]
+        || ![get_property [get_lib_cells -of_objects $register] is_sequential]
+        || $gate_cells + [dict size $skewed] + 2 * [dict size $delayed] >= $edit_limit} {
+      continue
+    }
+    set buffer [try_clock_delay $register $delay_buffer_cells]
+    if {$buffer ne ""} {
+      dict set delayed [get_full_name $register] $buffer
+      incr kept
+    }
+  }
+  puts [format "ECO clock delay pass %d: %d late ends, %d registers with their own clock buffer, worst setup %.2f ps, hold %.2f ps" \
+          $pass [llength $late_ends] $kept [worst_setup] [worst_hold]]
+  if {$kept == 0} {
+    break
+  }
+}
+
 set sized [dict create]
 for {set pass 1} {$pass <= $edit_passes} {incr pass} {
   set kept 0
@@ -156,7 +337,8 @@ for {set pass 1} {$pass <= $edit_passes} {incr pass} {
   foreach path_end $late_ends {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [dict size $skewed] + [dict size $sized] >= $edit_limit} {
+      if {[get_property $pin direction] ne "output"
+          || $gate_cells + [dict size $skewed] + 2 * [dict size $delayed] + [dict size $sized] >= $edit_limit} {
         continue
       }
       set inst [$pin instance]
@@ -177,7 +359,8 @@ for {set pass 1} {$pass <= $edit_passes} {incr pass} {
     break
   }
 }
-puts "ECO slower clock buffers [dict size $skewed], resized cells [dict size $sized], limit $edit_limit"
+puts "ECO clock gates to SLVT [dict size $gated] ($gate_cells cells), slower clock buffers [dict size $skewed],\
+ registers with their own clock buffer [dict size $delayed], resized cells [dict size $sized], limit $edit_limit"
 
 # ----------------------------------------------------------------------------
 # Placement and wires
