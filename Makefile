@@ -9,7 +9,7 @@ THREADS    ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench bench-verilator synth floorplan place cts route final flow early signoff ci views views-eco check-floorplan vt-mix clean
+.PHONY: all model bench bench-verilator synth floorplan place cts route final flow early signoff ci views views-eco scan-shift-eco check-floorplan vt-mix clean
 all: flow
 
 # ----------------------------------------------------------------------------
@@ -55,20 +55,30 @@ vt-mix: $(BUILD)/flow/6_final.odb
 early: $(BUILD)/flow/3_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off run of each stepping, then the project's own checks of
-# the final layouts. Every check runs even after one has failed, and any
-# failure fails the target.
-OWN_CHECKS := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck
-ECO_SIGNOFF := signoff/$(TOP)_eco.toml
+# The whole sign-off runs of both steppings, SIGNOFF_CORES each, then the
+# project's own checks of the final layouts. Every check runs even after
+# one has failed, and any failure fails the target. The two runs go one
+# after the other: side by side, each sign-off process held over 20 GB and
+# a 47 GB machine ran out of memory.
+OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck
+ECO_SIGNOFF   := signoff/$(TOP)_eco.toml
+SIGNOFF_CORES ?= 8
 
 views-eco: eco-gds
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_LAST) VIEWS_DIR=$(BUILD)/views/eco CORE_CLK_PERIOD_PS=800
 
+# Shift through every chain of the revision's netlist, checked against its
+# own scan order. The rounds add no flip-flop, so the chains' ends are the
+# base's.
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_LAST)/6_final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt \
+	  SCAN_ORDER=$(BUILD)/views/eco/$(TOP)_scan_chains.txt SCAN_DIR=$(BUILD)/scan_shift_eco
+
 signoff: gds picture views eco-gds views-eco
 	@status=0; \
-	signoff run $(SIGNOFF) -j 4 --out $(BUILD)/signoff/full || status=1; \
-	signoff run $(ECO_SIGNOFF) -j 4 --out $(BUILD)/signoff/eco || status=1; \
-	for check in $(OWN_CHECKS) eco-checks $(addprefix eco-equivalence-,$(ECO_ROUNDS)); do \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco || status=1; \
+	for check in $(OWN_CHECKS) eco-checks scan-shift-eco $(addprefix eco-equivalence-,$(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
