@@ -32,6 +32,11 @@ vars = { CORE_CLK_PERIOD_PS = "800" }
 name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
 
+# The revision's power and drop are measured at its own clock. The bench
+# takes core_period_ns before the period that the design description gives.
+[power]
+workload = "test=workload +core_period_ns=0.8"
+
 # ----------------------------------------------------------------------------
 # Frozen design
 # ----------------------------------------------------------------------------
