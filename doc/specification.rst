@@ -902,27 +902,34 @@ carry 7.5 mV of 15.2 mV.
 
 The drop measured on the later layouts is given in the next table. All
 figures are the router's analysis with the sign-off command's instance
-power of the same layout; the sign-off command's own drop check has not run
-on them.
+power of the same layout, taken from the workload run of the bench.
 
 .. table:: Drop of the base's layouts (router's analysis)
 
-   ========== =========== =========== =========================================
-   Run        VDD         VSS         Worst VDD point
-   ========== =========== =========== =========================================
-   005        2.28%       1.83%       Spine, west end, (45.3, 24.6) um
-   006        3.80%       3.32%       Command ingress, (37.8, 24.6) um
-   007        3.62%       3.12%       Command ingress, (37.7, 24.6) um
-   ========== =========== =========== =========================================
+   ============ =========== =========== =========================================
+   Run          VDD         VSS         Worst VDD point
+   ============ =========== =========== =========================================
+   005          2.28%       1.83%       Spine, west end, (45.3, 24.6) um
+   006 (a)      3.80%       3.32%       Command ingress, (37.8, 24.6) um
+   007 (a)      3.62%       3.12%       Command ingress, (37.7, 24.6) um
+   007          2.32%       1.83%       Spine, west end, (45.4, 24.6) um
+   ============ =========== =========== =========================================
 
-In runs 006 and 007 the cells in the 15 x 10 um around the worst point drew
-1.8 mW against 0.85 mW in run 005, most of it in the command ports' input
-buffers and the hold buffers of the fingerprint bits, which switch on most
-cycles. The rails carry two thirds of that drop. M7 pairs at half the pitch
-over the spine's west end took run 007's drop to 2.51% and 2.05% on the same
-placement, but the layout built with them (trial 019) missed setup by
-15.7 ps and hold by 5.1 ps, so the grid of run 007 is the one of run 005 and
-the base does not meet the 2.80% of section 9.2 yet.
+(a) Instance power from a bench whose workload run also carried the output
+probe (*Reference-count tracker: verification*, section 1.4).
+
+The rows marked (a) were read with an activity that the bench's own probe
+had inflated: it turned every command input over twice a cycle to check
+that no output follows an input in the same cycle, so the workload run
+gave each input 2.5 toggles a cycle instead of 0.5. The cells in the
+15 x 10 um around the worst point, the command ports' input buffers and
+the hold buffers of the fingerprint bits, then drew 1.45 mW against
+0.59 mW with the traffic's own activity (the same 1,583 cells). The probe
+now stays out of the workload run, and on the same layout the drop falls to
+2.32% and 1.83%, under the 2.80% of section 9.2. Run 007's grid is the one
+of run 005. The M7 pairs at half pitch over the spine's west end that were
+tried against the inflated figure (trial 019) are not needed, and the
+layout built with them missed setup by 15.7 ps and hold by 5.1 ps.
 
 10. Verification and sign-off
 =============================

@@ -143,7 +143,8 @@ The two properties are sampled at the rising edge of ``core_clk``. They are
 disabled before the first reset and while ``core_rst_n`` is low, because a
 core reset drops every valid (interface, section 6).
 
-Independence from ready is checked by a probe in every cycle. After the
+Independence from ready is checked by a probe in every cycle of every run
+but the workload run. After the
 outputs are sampled 50 ps past the falling edge, the bench inverts
 ``rspN_ready``, ``free_ready``, ``cmdN_valid`` and every command bit, waits
 50 ps, compares every output of the five ports with the sample, and drives
@@ -154,6 +155,15 @@ Every cycle therefore tests each output under both values of its ready,
 whatever value the run drives, and no transfer changes because the inputs
 are back at their values at the edge. A dependence that appears only in a
 state that no run reaches is missed, as with any other check.
+
+The workload run carries no probe, because the sign-off command takes the
+activity for its power figure from that run. With the probe, every command
+input toggled 2.5 times a cycle there instead of the 0.5 that random
+traffic gives, and the power of the command ingress's input and hold
+buffers rose fivefold (1.45 mW against 0.59 mW in 15 x 10 um at the west
+end of the spine), which raised the static drop of runs 006 and 007 from
+about 2.3% to 3.6% (router's analysis). The other ten runs of the
+sign-off list keep the probe, so a port that fails it there still fails.
 
 The free command due check holds the free port to its rule of offering no
 later than the FREED response. A free port that waits for ``free_ready``
@@ -171,7 +181,9 @@ section 3 the random run with seed 1 held 4,016, 3,422 and 1,020 offers on
 Each check was seen to fail on a copy of the RTL with one fault, built in
 the build folder and not kept. The faults, the check that reported them and
 the number of the twelve runs of the sign-off list that failed are given in
-the next table.
+the next table. The counts were taken while the workload run still carried
+the probe, so a probe row may count one run fewer now; none of them
+depends on that run alone.
 
 .. table:: Handshake checks against faulty copies of the RTL
 

@@ -46,8 +46,12 @@ The flow's figures are compared with runs 005 and 006 in the next table
    SLVT share                     16.7%      17.0%      15.2%
    Cell and macro area (um2)      75,822     75,738     75,637
    Router violations              0          0          0
-   Drop VDD / VSS (router)        2.28/1.83% 3.80/3.32% 3.62/3.12%
+   Drop VDD / VSS (router) (a)    2.28/1.83% 3.80/3.32% 3.62/3.12%
    ============================== ========== ========== ==========
+
+(a) With the power of each run's own sign-off power check. The figures of
+runs 006 and 007 come from a bench whose workload run carried the output
+probe; section 3 gives run 007's with the traffic's own activity.
 
 The worst setup end of run 007 is inside bank 4 (``u_update.event_corrected``),
 which the closing ECO could not raise further. The slack at 800 ps is
@@ -72,15 +76,28 @@ measured by the revision's first round on its own extracted wires.
 ==============
 
 The router's drop analysis with the sign-off command's instance power of
-run 007 (216.5 mW in its power check) reads 3.62% on VDD and 3.12% on VSS,
-over the limit and over the 2.80% that the base may have. The worst point
-lies at the command ingress at the west end of the spine, at (37.7, 24.6)
-um, as the map below shows (red is 21 mV). The next table splits it by
-layer.
+run 007 reads 2.32% on VDD and 1.83% on VSS (213.3 mW in the power check,
+``signoff run ... --only power`` on commit ``931c8b4``), under the 2.80%
+that the base may have. The worst VDD point lies at a clock buffer in the
+spine's west end, at (45.4, 24.6) um, as in run 005. The map below uses the
+same scale as the other runs' maps (red is 21 mV).
+
+.. image:: 007_drop_vdd_workload.png
+
+The first figures read on this layout were 3.62% and 3.12% (216.5 mW),
+with the worst point at the command ingress, (37.7, 24.6) um, and the
+drop split by layer as in the next table. They were made with an activity
+that the bench's output probe had inflated: in the workload run, from which
+the sign-off command takes the activity, the probe turned every command
+input over twice a cycle, so that each toggled 2.5 times a cycle instead of
+0.5. The 1,583 cells within 15 x 10 um of the point drew 1.45 mW with it
+and 0.59 mW without, most of it in the command ports' input buffers
+(0.55 mW) and hold buffers (0.34 mW). Since commit ``931c8b4`` the workload
+run carries no probe.
 
 .. image:: 007_drop_vdd.png
 
-.. table:: Drop at run 007's worst VDD point by layer (router's analysis)
+.. table:: Drop at the worst VDD point by layer, inflated activity (router's analysis)
 
    ============================== =========
    Layers taken as ideal          Drop
@@ -92,13 +109,12 @@ layer.
    M8, M9 and their cuts          16.41 mV
    ============================== =========
 
-The cells within 15 x 10 um of the point draw 1.77 mW, against 0.85 mW at
-the same place in run 005, most of it in the command ports' input buffers
-(0.55 mW) and hold buffers (0.34 mW). M7 pairs at half the pitch from the
-core's west edge to the first channel took the drop on this placement and
-these currents to 2.51% and 2.05%. Built into a layout (trial 019) they
-changed placement and routing in the command ingress, which then missed
-setup by 15.7 ps and hold by 5.1 ps in the flow, so they were not kept.
+Against the inflated figure, M7 pairs at half the pitch from the core's
+west edge to the first channel took the drop on this placement to 2.51% and
+2.05%. Built into a layout (trial 019) they changed placement and routing
+in the command ingress, which then missed setup by 15.7 ps and hold by
+5.1 ps in the flow, so they were not kept, and with the traffic's own
+activity they are not needed.
 
 4. Sign-off
 ===========

@@ -26,14 +26,17 @@ decided something stands beside this table.
    014   012 at the default repair price    closing ECO    -5.8      -0.01      +7.1     0          0         76,224     not run
    005   012 with SLVT recovery             GDS, sign-off  +9.5      0          +6.3     0          0         75,822     2.28/1.83% (r)
    015   005, closing ECO hold margin 12 ps GDS            +3.5      0          +12.5    0          0         not read   not run
-   006   005, ports keep 10 ps more hold    GDS            -0.3      not read   +6.0     0          0         75,738     3.80/3.32% (r)
+   006   005, ports keep 10 ps more hold    GDS            -0.3      not read   +6.0     0          0         75,738     3.80/3.32% (p)
    017   006, free port's hold alone        GDS            +1.2      0          +8.1     0          0         not read   not run
-   007   017, closing ECO keeps 10 ps       GDS            +1.2      0          +8.1     0          0         75,637     3.62/3.12% (r)
+   007   017, closing ECO keeps 10 ps       GDS            +1.2      0          +8.1     0          0         75,637     2.32/1.83% (r)
    019   007, half-pitch M7 at the west end GDS            -15.7     -0.05      -5.1     0          0         not read   not run
    ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
-route, (r) the router's drop analysis with the sign-off's instance power.
+route, (r) the router's drop analysis with the sign-off's instance power,
+(p) the same with the power of a bench whose workload run carried the
+output probe, which inflated the command inputs' activity fivefold (run
+007 read 3.62/3.12% so; record of run 007, section 3).
 Runs 010 to 019 are trials of runs 005 to 007, named by their build
 folders. From run 006 on, the WNS is the flow's check of the routed
 database (``make check-flow``). Area
