@@ -71,11 +71,15 @@ The rounds are listed in the next table.
    1     ``eco/round1.tcl``    Every cell on a path under the setup margin, and the registers
                                that launch or capture it, goes to its SLVT twin, worst end first.
                                A swap that leaves an end under the hold margin is taken back.
-   2     ``eco/round2.tcl``    The clock buffer that drives only the registers of a late end goes
-                               one flavour slower. Then each cell on a late path is tried at the
-                               other sizes of its own flavour and of SLVT. Each edit is kept only
-                               where it lowers the setup shortfall without lowering the worst
-                               setup slack or taking hold under its margin.
+   2     ``eco/round2.tcl``    A clock gate whose enable ends a late path goes to its SLVT twin,
+                               alone or with the buffer at the root of its branch one flavour
+                               slower. The clock buffer that drives only the registers of a late
+                               end goes one flavour slower. A late register that shares its leaf
+                               buffer gets a BUFx2 of its own on its clock pin (SLVT, LVT or
+                               RVT, the fastest that serves). Then each cell on a late path is
+                               tried at the other sizes of its own flavour and of SLVT. Each edit
+                               is kept only where it lowers the setup shortfall without lowering
+                               the worst setup slack or taking hold under its margin.
    3     ``eco/round3.tcl``    Hold repair at the fast corner of the ends under the hold margin,
                                with the scan enable free so that shift paths are repaired too.
    ===== ===================== ===================================================================
@@ -305,9 +309,10 @@ the rule after it.
 5. Rounds on run 007
 ====================
 
-Run 007 is the base that ships. The rounds were run on it with
-``make eco-rounds`` at 8 threads. Timing is the flow's, on the round's own
-extracted wires, and the sign-off command has not yet timed the revision.
+Run 007 is the base that ships. The rounds of commit ``7a5c979`` were run
+on it with ``make eco-rounds`` at 8 threads; at 4 threads rounds 2 and 3
+gave the same DEF and netlist. Timing is the flow's, on the round's own extracted
+wires; the sign-off command's figures follow in section 5.2.
 
 .. table:: Functional mode at 800 ps, run 007
 
@@ -316,16 +321,42 @@ extracted wires, and the sign-off command has not yet timed the revision.
    ============ ============ ============ ============ ============
    Base         -32.15 ps    -2,536.3 ps  +26.28 ps    +8.00 ps
    Round 1      -12.41 ps    -40.6 ps     +6.56 ps     +4.21 ps
-   Round 2      -13.97 ps    -42.8 ps     +6.56 ps     +4.21 ps
-   Round 3      -13.97 ps    -42.8 ps     +6.56 ps     +4.21 ps
+   Round 2      +1.80 ps     0            +6.56 ps     +3.97 ps
+   Round 3      +1.87 ps     0            +6.56 ps     +4.36 ps
    ============ ============ ============ ============ ============
 
+In scan shift (10 ns) setup kept over 5.2 ns at both corners, and hold
+equalled the functional mode's at each corner.
+
 Round 1 swapped 2,434 cells to SLVT, and three swaps were held back for
-hold. Round 2 slowed no clock buffer, resized thirteen cells and moved nine
-in legalization; its choice was made on the wires before routing, and the
-routed result lost 1.6 ps against round 1. Round 3 found no end under the
-hold margin. The instance counts against the base are given in the next
-table.
+hold. It left five ends late: the enables of the issue clock gates of banks
+3 and 2, the ready registers of both command ingresses and one credit
+register. The issue gates are clocked at a leaf of the tree about 210 ps
+before the input-queue registers that launch their enables, and nearly
+every gate on these paths is SLVT already; the ready registers end the
+longest paths from the command ports, whose 13 gates are all SLVT.
+
+Round 2 made these edits, each kept by the rule of the table above:
+
+- Four clock gates went from RVT to SLVT, which sets up in less time: the
+  issue gates of banks 3 and 2, the free port's gate and one tag gate of
+  bank 2's conflict queue. At the slow corner the bank 3 gate alone moved
+  from -12.4 to +8.8 ps, but its branch then clocked its registers sooner,
+  and more of their ends fell under the margin. For three of the gates the
+  BUFx16f at the root of the branch therefore went from LVT to RVT with
+  it, which gave those registers their capture time back.
+- One leaf clock buffer that serves only late registers went from LVT to
+  RVT.
+- Six registers of the command ingresses, both ready registers and four
+  credit registers, got a BUFx2 of their own on the clock pin, placed on
+  the register: RVT for the ready registers, SLVT for the credit
+  registers. The paths that they launch kept over 140 ps.
+- Four cells on late paths were resized; one of them moved in
+  legalization.
+
+Fifteen nets were routed again, and the router left no violation. Round 3
+added one HB1 delay cell for hold at the fast corner. The instance counts
+against the base are given in the next table.
 
 .. table:: Touched instances, run 007
 
@@ -333,24 +364,113 @@ table.
    Round    Added   Removed Resized  Moved  Vt swaps  Total SLVT
    ======== ======= ======= ======== ====== ========= ===== =====
    Round 1  0       0       2,434    0      2,434     2,434
-   Round 2  0       0       2,447    9      2,435     2,456
-   Round 3  0       0       2,447    9      2,435     2,456 17.0%
+   Round 2  6       0       2,446    1      2,443     2,453
+   Round 3  7       0       2,446    1      2,443     2,454 17.0%
    ======== ======= ======= ======== ====== ========= ===== =====
 
 The budget is 4,248 instances (3% of the base's 141,612 standard cells), so
 1.73% was used. The netlist of each round was proved equal to the RTL by
-the equivalence tool, and the grid and macro check passed after each round.
+the equivalence tool (``make eco-equivalence-N``, equivalent in each), and
+the grid and macro check passed after each round.
 
-Five ends stay late after round 3: the enables of the issue clock gates of
-banks 3 and 2 (-13.97 and -9.32 ps), the ready registers of both command
-ingresses (-10.73 and -7.22 ps) and one more. The issue gates are clocked
-at a leaf of the tree, about 230 ps before the input-queue registers that
-launch their enables, and nearly every gate on these paths is SLVT
-already. The ready registers end the longest paths from the command ports.
-The revision therefore does not meet 800 ps yet, and ``signoff/pending``
-lists it with this figure.
+The setup slack of +1.9 ps is under the rounds' own margin of 10 ps. On
+run 007 the sign-off command read setup 11.7 ps better than the flow, and
+its figures for the revision are those of section 5.2.
 
-5.1 Rounds on run 006
+5.2 Sign-off figures of the revision
+------------------------------------
+
+No whole sign-off run of the revision has been made; section 5.4 says
+why. The figures below come from single checks of the sign-off command on
+the last round (``signoff run signoff/refcount_tracker_eco.toml --only
+CHECK``).
+
+The timing reports that the sign-off command wrote for its clock check
+(``--only clocks``, commit ``1b21405``) give the worst slack of the core
+clock in each corner of the functional mode at 800 ps, as the next table
+shows. They are the reports of the same timing sessions that its
+``slack`` check reads, but that check itself has not run on the
+revision.
+
+.. table:: Core clock at 800 ps in the sign-off command's timing reports
+
+   ========== ============ ============ ===========================================
+   Corner     Setup        Hold         Worst end
+   ========== ============ ============ ===========================================
+   SS         +6.7 ps      +3.5 ps      setup: bank 5 tag macro to a decode
+                                        register; hold: a scrub register of bank 3
+                                        to a decode register
+   TT         +104.9 ps    +5.0 ps
+   FF         +146.4 ps    +3.6 ps
+   ========== ============ ============ ===========================================
+
+In scan shift (10 ns) setup kept over 5.2 ns at every corner, and hold
+was +3.6 ps at the fast corner.
+
+The power check (``--only power``, commit ``3f622b9``) passed at 800 ps
+with 217.5 mW on the workload, which ran at 1,972 commands per 1,000
+cycles, against 213.3 mW for the base at 833.3 ps. The router's drop
+analysis with that instance power reads 2.42% on VDD and 1.81% on VSS on
+the last round, against 2.32% and 1.83% for the base with its own power.
+On the base the sign-off command's ``ir`` check read 2.52% and 1.93%, 0.2
+points above the router's analysis on VDD, so the revision is expected
+at about 2.6% on VDD, within 3%. The first power check of the revision
+failed because the workload ran the core clock at the base's period; the
+configuration now passes the bench the revision's period.
+
+5.3 Port skew
+-------------
+
+The sign-off command's clock check (``--only clocks``, commit ``1b21405``,
+3 h 22 min) failed on the revision in two of its 16 items:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 12111 s
+           fail port_skew/func/SS/core_clk: 0.054617 ns (at most 0.04), u_command_ingress0.ready_q$_DFF_PN0_/CLK at 0.6384, mean 0.5838; 5 of 740 port registers over
+           fail port_skew/func/TT/core_clk: 0.041692 ns (at most 0.04), u_command_ingress0.ready_q$_DFF_PN0_/CLK at 0.476, mean 0.4343; 1 of 740 port registers over
+
+The check holds every register on a port path within 5% of the period of
+the port registers' mean clock arrival, 40 ps at 800 ps. The base builds
+the command ports' ready and credit registers 25 ps late, and the RVT
+buffer that round 2 put on each ready register's clock pin added about
+25 ps more, so the first ingress's ready register arrives 54.6 ps after
+the mean at the slow corner. Round 2's rule bounds a clock edit by the
+setup and hold slack of the register's paths only, not by this limit.
+
+A trial of round 2 that leaves alone the clock of any register on a path
+from an input port or to an output port (its own clock buffer and the
+slower leaf buffer), and buffers the other loads of the nets on late
+paths, was run on round 1 of the same base. It kept the four clock gates
+and their branch roots, resized five cells, found no load buffer that
+helped and left setup at -12.1 ps (TNS -23.9 ps, 3 ends, both ready
+registers among them) after round 3. The ready registers' paths start at
+the command ports, whose budget counts from the mean arrival, and their
+13 gates are all SLVT, so within 40 ps of the mean they cannot gain the
+12 ps by their clock. That trial was not kept: the revision keeps the
+rounds of commit ``7a5c979``, which meet setup and hold at 800 ps in both
+the flow's and the sign-off command's timing, and ``signoff/pending``
+lists the port skew with these figures.
+
+5.4 What failed or went unchecked
+---------------------------------
+
+- The clock check fails on port skew (section 5.3).
+- No whole sign-off run of the revision, so no record row and no verdict.
+  Run side by side with the base's, each sign-off process held over 20 GB
+  and the kernel stopped the base's run at the machine's 47 GB; one after
+  the other, the two take about eight hours, longer than a session.
+- The sign-off command's ``slack``, ``ir``, ``frozen`` and ``goals``
+  checks have not run on the revision. The touch count and the grid and
+  macro check are the project's own and passed.
+- Setup of +1.9 ps in the flow and +6.7 ps in the sign-off timing reports
+  is under the rounds' margin of 10 ps, and the sign-off timing reports'
+  hold of +3.5 ps is under the rounds' hold margin of 4 ps, which the flow
+  read as met (+4.4 ps at the fast corner).
+- The rounds were rebuilt at 8 threads from round 1 and gave the same
+  DEF and netlist of rounds 2 and 3 as at 4 threads.
+
+5.5 Rounds on run 006
 ---------------------
 
 The rounds were first run on run 006, which was not kept. They touched

@@ -214,17 +214,24 @@ the SRAM's typical-only model and are estimates.
 
 .. table:: Power and drop by stepping
 
-   ============== =========== ============================= ==========================
+   ============== =========== ============================= ===============================
    Stepping       core_clk    Power on the workload         Static drop, VDD / VSS
-   ============== =========== ============================= ==========================
-   First          1.20 GHz    214 mW (run 005, sign-off's   2.28% / 1.83% (run 005,
-                              instance power)               router's analysis)
-   Second         1.25 GHz    not measured                  not measured
-   ============== =========== ============================= ==========================
+   ============== =========== ============================= ===============================
+   First          1.20 GHz    213.3 mW (run 007, sign-off)  2.52% / 1.93% (run 007,
+                                                            sign-off)
+   Second         1.25 GHz    217.5 mW (ECO rounds on run   2.42% / 1.81% (router's
+                              007, sign-off power check)    analysis; about 2.6% expected
+                                                            at sign-off)
+   ============== =========== ============================= ===============================
 
 The cells cause over 90% of the drop at the worst points, so the second
-stepping's drop is expected about 7% above the first's (4% clock and at most
-3% from upsized cells), which the specification, section 9.2, budgets.
+stepping's drop was budgeted at about 7% above the first's (4% clock and
+at most 3% from upsized cells; the specification, section 9.2). Measured
+by the router's analysis it is 4% above the first's on VDD. On the first
+stepping the sign-off command read 0.2 points more than the router's
+analysis on VDD. The worst VDD point of both lies at the west end of the
+spine, beside the command ports, at (45.4, 24.6) um in the router's
+analysis and (47.4, 25.1) um in the sign-off command's.
 
 10. Hand-off views
 ==================
@@ -362,10 +369,23 @@ both.
 
 Each ECO round is a script on the routed base, delivered with a note of what
 it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
-run 007 touched 2,456 instances: 2,435 threshold swaps, 12 other resizes
-and 9 cells moved, with no cell added or removed, and no supply wire or
-macro changed. The second stepping's netlist, Liberty and SPEF therefore
-differ from the first, while its LEF, pins and scan order do not,
-and the chip must be timed with the views of the stepping it is built for
-(``build/views/base/`` and ``build/views/eco/``). The second stepping does
-not meet 800 ps yet: the flow reads -14.0 ps on a clock-gate enable.
+run 007 touched 2,454 instances: 2,443 threshold swaps (four of them clock
+gates and four clock buffers), three other resizes, one cell moved, and
+seven cells added, no cell removed, and no supply wire or macro changed.
+Six of the added cells are BUFx2 buffers on the clock pins of port
+registers of the command ingresses (both ready registers and four credit
+registers), which therefore capture about 15 ps (SLVT buffer) to 25 ps
+(RVT buffer) later at the slow corner than in the
+first stepping; the seventh is a hold delay cell. The first ingress's
+ready register then captures 54.6 ps after the mean clock arrival of the
+port registers, from which the port budgets count, where the sign-off
+command allows 40 ps at 800 ps; the block's own timing with those budgets
+meets setup and hold, but a top that times the ports against the mean
+arrival alone sees that register 14.6 ps later than the rule allows. The second stepping's
+netlist, Liberty and SPEF therefore differ from the first, while its LEF,
+pins and scan order do not, and the chip must be timed with the views of
+the stepping it is built for (``build/views/base/`` and
+``build/views/eco/``). The second stepping meets 800 ps in the flow's
+timing (+1.9 ps setup, +4.4 ps hold at the fast corner) and in the sign-off
+command's timing reports (+6.7 ps setup, +3.5 ps hold), but has no whole
+sign-off run yet.
