@@ -36,12 +36,22 @@ decided something stands beside this table.
 route, (r) the router's drop analysis with the sign-off's instance power,
 (p) the same with the power of a bench whose workload run carried the
 output probe, which inflated the command inputs' activity fivefold (run
-007 read 3.62/3.12% so; record of run 007, section 3).
+007 read 3.62/3.12% so; *Run 007: extra hold on the free port only*,
+section 3).
 Runs 010 to 019 are trials of runs 005 to 007, named by their build
 folders. From run 006 on, the WNS is the flow's check of the routed
 database (``make check-flow``). Area
 counts cells and macros. The DRC column is the router's own count after
 detailed routing; sign-off's deck is run in the records.
+
+The 1.25 GHz revision is not a run of its own: it is run 007 changed by the
+ECO rounds of commit ``7a5c979`` (setup +1.9 ps at 800 ps in the flow,
+2,454 instances touched), whose notes are in *Reference-count tracker:
+1.25 GHz timing ECO*, section 5.
+
+``runs/signoff.csv`` is written by the sign-off command's recording run
+(``signoff run signoff/refcount_tracker.toml --record``); its rows are those
+of run 007's run on commit ``1b21405``, which gave SIGNOFF PASS.
 
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD

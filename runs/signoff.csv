@@ -1,0 +1,17 @@
+name,figure,value
+refcount_tracker,bench_commands_per_kcycle,1978
+refcount_tracker,bench_idle_latency_cycles,8
+refcount_tracker,cell_area_um2,24615.7
+refcount_tracker,core_area_um2,112514
+refcount_tracker,die_area_um2,113970
+refcount_tracker,die_aspect,1.13044
+refcount_tracker,excepted_endpoints,822
+refcount_tracker,exceptions,19
+refcount_tracker,hold_slack_ns,0.006239
+refcount_tracker,max_delays_ns,13.3333
+refcount_tracker,period_ns,0.8333
+refcount_tracker,power_mw,213.34
+refcount_tracker,setup_slack_ns,0.012784
+refcount_tracker,synth_cells,106239
+refcount_tracker,timed_endpoints,156630
+refcount_tracker,wire_length_um,2.11844e+06
