@@ -864,7 +864,9 @@ macros' Liberty share grows by 4% and their fixed 3 mW does not.
    ============================================================ =========
 
 The base is therefore closed to 2.80% on each rail, measured by the
-sign-off command at 1.20 GHz.
+sign-off command at 1.20 GHz. Run 007, the base that ships, measures 2.52%
+on VDD and 1.93% on VSS in its recording whole sign-off run (commit
+``1b21405``).
 
 9.3 Diagnosis and measured drop
 -------------------------------
@@ -913,10 +915,13 @@ power of the same layout, taken from the workload run of the bench.
    006 (a)      3.80%       3.32%       Command ingress, (37.8, 24.6) um
    007 (a)      3.62%       3.12%       Command ingress, (37.7, 24.6) um
    007          2.32%       1.83%       Spine, west end, (45.4, 24.6) um
+   007 (s)      2.52%       1.93%       Spine, west end, (47.4, 25.1) um
    ============ =========== =========== =========================================
 
 (a) Instance power from a bench whose workload run also carried the output
-probe (*Reference-count tracker: verification*, section 1.4).
+probe (*Reference-count tracker: verification*, section 1.4). (s) The
+sign-off command's own ``ir`` check in the whole run of commit
+``1b21405``.
 
 The rows marked (a) were read with an activity that the bench's own probe
 had inflated: it turned every command input over twice a cycle to check
