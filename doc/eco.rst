@@ -418,6 +418,17 @@ at about 2.6% on VDD, within 3%. The first power check of the revision
 failed because the workload ran the core clock at the base's period; the
 configuration now passes the bench the revision's period.
 
+The frozen check (``--only frozen,goals``, commit ``2a55389``) passed all
+five kept items (ports, logic, pins, pin order, outline) against run 007's
+DEF, and the touch goal read 2,454 instances against its bound of 4,248;
+the other goals of the locked limits need figures of checks that this run
+left out, so it reported them as not measured.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 284 s
+   figures: eco_touched_cells=2454
+
 5.3 Port skew
 -------------
 
@@ -460,9 +471,9 @@ lists the port skew with these figures.
   Run side by side with the base's, each sign-off process held over 20 GB
   and the kernel stopped the base's run at the machine's 47 GB; one after
   the other, the two take about eight hours, longer than a session.
-- The sign-off command's ``slack``, ``ir``, ``frozen`` and ``goals``
-  checks have not run on the revision. The touch count and the grid and
-  macro check are the project's own and passed.
+- The sign-off command's ``slack`` and ``ir`` checks have not run on the
+  revision, nor its ``goals`` check in a whole run. The touch count and the
+  grid and macro check are the project's own and passed.
 - Setup of +1.9 ps in the flow and +6.7 ps in the sign-off timing reports
   is under the rounds' margin of 10 ps, and the sign-off timing reports'
   hold of +3.5 ps is under the rounds' hold margin of 4 ps, which the flow
