@@ -14,22 +14,42 @@ set before [cell_snapshot]
 
 # Each edit is tried on one cell at a time, the worst end first, and kept
 # only if it lowers the shortfall of the ends under the setup margin
-# without lowering the worst setup slack or taking hold under its margin.
+# without lowering the worst setup slack, taking hold under its margin or
+# taking a port register's clock out of its bound (both below).
 # First a clock gate whose enable ends a late path goes to the SLVT
 # flavour of its own size, which sets up in less time; round 1 leaves
 # gates alone, since they belong to the tree. The SLVT gate also passes
 # the clock sooner, so the buffer at the root of its branch is tried at
 # its slower flavour with it, which gives the registers behind the gate
-# back their capture time. Then the clock buffer that
-# drives only the registers of a late end goes to a slower flavour, so
-# that they capture later. A register that shares its clock buffer with
-# others gets a buffer of its own on its clock pin instead, the fastest of
-# delay_buffer_cells that serves, if the paths that it launches have the
-# slack to give. Then every cell on a late path is tried at the other
-# sizes of its own flavour and of SLVT, which also reaches the cells that
-# round 1 held back for hold.
+# back their capture time. Then the clock buffer that drives only the
+# registers of a late end is tried at a slower flavour and at the smaller
+# sizes of its own flavour, and the one or two buffers above it, where
+# their nets drive at most four clock buffers or register clock pins, at
+# a slower flavour, so that a small group of registers captures later.
+# A register that shares its clock buffer with others gets a buffer of
+# its own on its clock pin instead, the fastest of delay_buffer_cells that
+# serves, if the paths that it launches have the slack to give. Then every
+# cell on a late path is tried at the other sizes of its own flavour and
+# of SLVT, which also reaches the cells that round 1 held back for hold.
+#
+# Hold: an edit may not take the ends whose setup slack is under
+# hold_repair_room below the hold margin (or below where they were), and
+# no end below zero. Ends with more setup slack than that are left to the
+# hold repair of round 3, which has room there for delay.
+#
+# Port registers: the port budgets count from one clock arrival, and the
+# specification holds the registers on port paths to 5% of the period
+# about their mean arrival. Here a port register is one that a path from
+# an input port reaches or that launches a path to an output port, and no
+# clock edit may take one further from its clock's mean than
+# port_skew_share of the period (or further out than it was), on the late
+# arrivals at the slow corner. At 800 ps the bound is 38.4 ps, 1.6 ps
+# under the limit.
 set least_gain  0.1
 set edit_passes 5
+set port_skew_share 0.048
+set clock_levels_up 2
+set hold_repair_room [expr {0.25 * $::env(CORE_CLK_PERIOD_PS)}]
 
 # Buffers for a register's own clock, from the least delay to the most
 set delay_buffer_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
@@ -90,6 +110,153 @@ proc leaf_clock_buffer {register} {
   return ""
 }
 
+# Clock pins of the port registers of each clock, as a dict from the
+# clock's name
+proc port_register_clock_pins {} {
+  set pins [dict create]
+  foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+      if {![catch {get_property $pin is_register_clock} is_clock] && $is_clock} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    if {[llength [get_clocks -quiet [get_full_name $port]]] > 0} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      if {[catch {$pin instance} inst] || $inst eq "NULL"
+          || [catch {get_lib_cells -of_objects $inst} cell] || $cell eq ""
+          || ![get_property $cell is_sequential]} {
+        continue
+      }
+      set clock_pin [register_clock_pin $inst]
+      if {$clock_pin ne ""} {
+        dict set pins [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  set by_clock [dict create]
+  foreach name [dict keys $pins] {
+    set pin [get_pins $name]
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock ne ""} {
+      dict lappend by_clock [get_full_name $clock] $pin
+    }
+  }
+  return $by_clock
+}
+
+# Largest distance of a port register's late clock arrival from its
+# clock's mean, as a share of the clock's period
+proc port_skew {} {
+  set worst 0.0
+  dict for {clock pins} $::port_clock_pins {
+    set period [get_property [get_clocks $clock] period]
+    set total 0.0
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    foreach arrival $arrivals {
+      set worst [expr {max($worst, abs($arrival - $mean) / $period)}]
+    }
+  }
+  return $worst
+}
+
+# A clock edit keeps the port registers within the bound, or no further
+# out than before it
+proc port_skew_kept {floor} {
+  return [expr {[port_skew] <= max($::port_skew_share, $floor) + 1e-5}]
+}
+
+# The buffers above a leaf clock buffer, up to levels of them, while each
+# one's net drives at most four loads, all clock buffers or register clock
+# pins
+proc upper_clock_buffers {buffer levels} {
+  set found {}
+  set current $buffer
+  for {set level 0} {$level < $levels} {incr level} {
+    set input [get_pins -of_objects $current -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set net [get_nets -of_objects $input]
+    set driver ""
+    set loads 0
+    set clean 1
+    foreach pin [get_pins -of_objects $net] {
+      set inst [$pin instance]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $inst
+      } elseif {[get_property $pin is_register_clock]} {
+        incr loads
+      } elseif {[get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+        incr loads
+      } else {
+        set clean 0
+      }
+    }
+    if {$driver eq "" || !$clean || $loads > 4
+        || ![get_property [get_lib_cells -of_objects $driver] is_buffer]} {
+      break
+    }
+    lappend found $driver
+    set current $driver
+  }
+  return $found
+}
+
+# Worst hold slack at the fast corner over the ends whose setup slack at
+# the slow corner is under hold_repair_room, or the hold margin if none is
+# under it
+proc tight_hold {} {
+  set worst $::hold_margin
+  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $::hold_margin] {
+    set hold [get_property $path_end slack]
+    if {$hold >= $worst} {
+      continue
+    }
+    set room 1e9
+    foreach setup_end [find_timing_paths -scenes slow -path_delay max -to [get_property $path_end endpoint] \
+                         -group_path_count 1 -endpoint_path_count 1] {
+      set room [get_property $setup_end slack]
+    }
+    if {$room < $::hold_repair_room} {
+      set worst $hold
+    }
+  }
+  return $worst
+}
+
+# The hold bars of an edit: the tight ends keep their floor and no end
+# goes under zero, or under where it was
+proc hold_kept {floor_tight floor_all} {
+  return [expr {[worst_hold] >= $floor_all && [tight_hold] >= $floor_tight}]
+}
+
+# The smaller sizes of a cell's own flavour
+proc smaller_sizes {master_name} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour
+  set cell [lindex [get_lib_cells */$master_name] 0]
+  set area [get_property $cell area]
+  set sizes {}
+  foreach other [sta::find_equiv_cells $cell] {
+    set name [get_name $other]
+    if {[string match *_ASAP7_75t_$flavour $name] && [allowed_cell $name]
+        && [get_property $other area] < $area - 1e-6} {
+      lappend sizes $name
+    }
+  }
+  return [lsort -unique $sizes]
+}
+
 # Shortfall of the ends under the setup margin, in ps
 proc setup_shortfall {} {
   set total 0.0
@@ -131,7 +298,9 @@ proc try_edit_sets {edit_sets} {
   set best {}
   set best_shortfall [setup_shortfall]
   set floor_setup [worst_setup]
-  set floor_hold [expr {min([worst_hold], $::hold_margin)}]
+  set floor_hold [expr {min([tight_hold], $::hold_margin)}]
+  set floor_all [expr {min([worst_hold], 0.0)}]
+  set floor_skew [port_skew]
   foreach edits $edit_sets {
     set undo {}
     foreach {inst master_name} $edits {
@@ -140,7 +309,8 @@ proc try_edit_sets {edit_sets} {
     }
     set shortfall [setup_shortfall]
     if {$shortfall < $best_shortfall - $::least_gain
-        && [worst_setup] >= $floor_setup - 0.01 && [worst_hold] >= $floor_hold} {
+        && [worst_setup] >= $floor_setup - 0.01 && [hold_kept $floor_hold $floor_all]
+        && [port_skew_kept $floor_skew]} {
       set best $edits
       set best_shortfall $shortfall
     }
@@ -178,13 +348,16 @@ proc try_clock_delay {register cells} {
   set best ""
   set best_shortfall [setup_shortfall]
   set floor_setup [worst_setup]
-  set floor_hold [expr {min([worst_hold], $::hold_margin)}]
+  set floor_hold [expr {min([tight_hold], $::hold_margin)}]
+  set floor_all [expr {min([worst_hold], 0.0)}]
+  set floor_skew [port_skew]
   foreach cell $cells {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location $location \
                   -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
     set shortfall [setup_shortfall]
     set kept [expr {$shortfall < $best_shortfall - $::least_gain
-                    && [worst_setup] >= $floor_setup - 0.01 && [worst_hold] >= $floor_hold}]
+                    && [worst_setup] >= $floor_setup - 0.01 && [hold_kept $floor_hold $floor_all]
+                    && [port_skew_kept $floor_skew]}]
     set name [get_full_name $buffer]
     if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
       error "no buffer to take back on [get_full_name $clock_pin]"
@@ -222,12 +395,15 @@ proc try_masters {inst masters} {
   set best $master_name
   set best_shortfall [setup_shortfall]
   set floor_setup [worst_setup]
-  set floor_hold [expr {min([worst_hold], $::hold_margin)}]
+  set floor_hold [expr {min([tight_hold], $::hold_margin)}]
+  set floor_all [expr {min([worst_hold], 0.0)}]
+  set floor_skew [port_skew]
   foreach candidate $masters {
     replace_cell $inst $candidate
     set shortfall [setup_shortfall]
     if {$shortfall < $best_shortfall - $::least_gain
-        && [worst_setup] >= $floor_setup - 0.01 && [worst_hold] >= $floor_hold} {
+        && [worst_setup] >= $floor_setup - 0.01 && [hold_kept $floor_hold $floor_all]
+        && [port_skew_kept $floor_skew]} {
       set best $candidate
       set best_shortfall $shortfall
     }
@@ -239,6 +415,10 @@ proc try_masters {inst masters} {
 # ----------------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------------
+
+set port_clock_pins [port_register_clock_pins]
+puts [format "ECO port registers %d, clock arrival at most %.2f%% of the period from their mean" \
+        [llength [concat {*}[dict values $port_clock_pins]]] [expr {100 * [port_skew]}]]
 
 # A gate's SLVT twin and a slower clock buffer keep their footprints, so
 # these swaps are made before the routing session and leave every wire as
@@ -283,9 +463,19 @@ for {set pass 1} {$pass <= $edit_passes} {incr pass} {
     if {$buffer eq ""} {
       continue
     }
-    set twin_name [slower_twin [get_property $buffer ref_name]]
-    if {$twin_name ne "" && [try_masters $buffer [list $twin_name]]} {
-      dict set skewed [get_full_name $buffer] $twin_name
+    set edit_sets {}
+    foreach smaller [smaller_sizes [get_property $buffer ref_name]] {
+      lappend edit_sets [list $buffer $smaller]
+    }
+    foreach candidate [list $buffer {*}[upper_clock_buffers $buffer $clock_levels_up]] {
+      set twin_name [slower_twin [get_property $candidate ref_name]]
+      if {$twin_name ne ""} {
+        lappend edit_sets [list $candidate $twin_name]
+      }
+    }
+    set edits [try_edit_sets $edit_sets]
+    if {[llength $edits] > 0} {
+      dict set skewed [get_full_name [lindex $edits 0]] [lindex $edits 1]
       incr kept
     }
   }
@@ -359,6 +549,8 @@ for {set pass 1} {$pass <= $edit_passes} {incr pass} {
     break
   }
 }
+puts [format "ECO port registers %d, clock arrival at most %.2f%% of the period from their mean" \
+        [llength [concat {*}[dict values $port_clock_pins]]] [expr {100 * [port_skew]}]]
 puts "ECO clock gates to SLVT [dict size $gated] ($gate_cells cells), slower clock buffers [dict size $skewed],\
  registers with their own clock buffer [dict size $delayed], resized cells [dict size $sized], limit $edit_limit"
 
