@@ -74,7 +74,13 @@ scan-shift-eco:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_LAST)/6_final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains.txt \
 	  SCAN_ORDER=$(BUILD)/views/eco/$(TOP)_scan_chains.txt SCAN_DIR=$(BUILD)/scan_shift_eco
 
-signoff: gds picture views eco-gds views-eco
+# Picture of the revision, with the cells that each round changed or added
+# in that round's highlight colour
+picture-eco: eco-gds
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_LAST)/6_final.def PICTURE_PNG=$(ECO_DIR)/layout.png \
+	  PICTURE_CHANGES="$(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/changes.tsv)"
+
+signoff: gds picture views eco-gds views-eco picture-eco
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco || status=1; \

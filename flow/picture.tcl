@@ -27,6 +27,23 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  # Instances named in change lists (ECO rounds' changes.tsv, one file a
+  # highlight group, in order) are drawn in that group's colour
+  if {[info exists ::env(PICTURE_CHANGES)]} {
+    set group 0
+    foreach file $::env(PICTURE_CHANGES) {
+      set channel [open $file]
+      gets $channel
+      while {[gets $channel line] >= 0} {
+        set name [lindex [split $line "\t"] 0]
+        if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+          gui::highlight_inst $name $group
+        }
+      }
+      close $channel
+      incr group
+    }
+  }
   gui::fit
   # Microns a pixel: the run records keep a small picture
   set resolution 0.35
