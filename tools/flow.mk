@@ -113,9 +113,12 @@ gds: $(FLOW_DIR)/6_final.gds
 PICTURE_STAGE ?= 6_final
 PICTURE_DEF   ?= $(FLOW_DIR)/$(PICTURE_STAGE).def
 PICTURE_PNG   ?= $(FLOW_DIR)/layout.png
+PICTURE_CHANGES ?=
+PICTURE_RESOLUTION ?= 1.0
 
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) \
+	  PICTURE_CHANGES="$(PICTURE_CHANGES)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@test -s $(PICTURE_PNG) || { echo "picture: no $(PICTURE_PNG)"; exit 1; }
