@@ -629,8 +629,8 @@ setup slack at 833.3 ps to its LVT twin. Those paths keep 67 ps at 800 ps,
 so none of them is a path of the revision. The ECO may touch at most 3% of
 the instances in all its rounds, so even if every touch adds an SLVT cell
 the revision stays below the limit, as the table below shows for the
-141,612 standard cells of run 007. The rounds on run 007 used 2,454
-instances and left 17.0% SLVT.
+141,612 standard cells of run 007. The rounds on run 007 (commit
+``7a74b64``) used 2,449 instances and left 17.0% SLVT.
 
 .. table:: SLVT budget
 
