@@ -866,7 +866,10 @@ macros' Liberty share grows by 4% and their fixed 3 mW does not.
 The base is therefore closed to 2.80% on each rail, measured by the
 sign-off command at 1.20 GHz. Run 007, the base that ships, measures 2.52%
 on VDD and 1.93% on VSS in its recording whole sign-off run (commit
-``1b21405``).
+``1b21405``). The revision, on the same grid at 1.25 GHz, measures 2.62%
+on VDD and 2.01% on VSS in its own recording run (commit ``2bb4e38``): the
+worst point is the base's, and its drop grew by 1.04, within the 1.07
+above.
 
 9.3 Diagnosis and measured drop
 -------------------------------
