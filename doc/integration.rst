@@ -219,19 +219,16 @@ the SRAM's typical-only model and are estimates.
    ============== =========== ============================= ===============================
    First          1.20 GHz    213.3 mW (run 007, sign-off)  2.52% / 1.93% (run 007,
                                                             sign-off)
-   Second         1.25 GHz    217.5 mW (ECO rounds on run   2.42% / 1.81% (router's
-                              007, sign-off power check)    analysis; about 2.6% expected
-                                                            at sign-off)
+   Second         1.25 GHz    217.5 mW (ECO rounds on run   2.62% / 2.01% (ECO rounds on
+                              007, sign-off)                run 007, sign-off)
    ============== =========== ============================= ===============================
 
 The cells cause over 90% of the drop at the worst points, so the second
 stepping's drop was budgeted at about 7% above the first's (4% clock and
-at most 3% from upsized cells; the specification, section 9.2). Measured
-by the router's analysis it is 4% above the first's on VDD. On the first
-stepping the sign-off command read 0.2 points more than the router's
-analysis on VDD. The worst VDD point of both lies at the west end of the
-spine, beside the command ports, at (45.4, 24.6) um in the router's
-analysis and (47.4, 25.1) um in the sign-off command's.
+at most 3% from upsized cells; the specification, section 9.2). The
+sign-off command measured it 4% above the first's on VDD. The worst VDD
+point of both lies at the west end of the spine, beside the command ports,
+at (47.4, 25.1) um.
 
 10. Hand-off views
 ==================
@@ -369,23 +366,23 @@ both.
 
 Each ECO round is a script on the routed base, delivered with a note of what
 it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
-run 007 touched 2,454 instances: 2,443 threshold swaps (four of them clock
-gates and four clock buffers), three other resizes, one cell moved, and
-seven cells added, no cell removed, and no supply wire or macro changed.
-Six of the added cells are BUFx2 buffers on the clock pins of port
-registers of the command ingresses (both ready registers and four credit
-registers), which therefore capture about 15 ps (SLVT buffer) to 25 ps
-(RVT buffer) later at the slow corner than in the
-first stepping; the seventh is a hold delay cell. The first ingress's
-ready register then captures 54.6 ps after the mean clock arrival of the
-port registers, from which the port budgets count, where the sign-off
-command allows 40 ps at 800 ps; the block's own timing with those budgets
-meets setup and hold, but a top that times the ports against the mean
-arrival alone sees that register 14.6 ps later than the rule allows. The second stepping's
-netlist, Liberty and SPEF therefore differ from the first, while its LEF,
-pins and scan order do not, and the chip must be timed with the views of
-the stepping it is built for (``build/views/base/`` and
-``build/views/eco/``). The second stepping meets 800 ps in the flow's
-timing (+1.9 ps setup, +4.4 ps hold at the fast corner) and in the sign-off
-command's timing reports (+6.7 ps setup, +3.5 ps hold), but has no whole
-sign-off run yet.
+run 007 (commit ``7a74b64``) touched 2,449 instances: 2,442 threshold swaps
+(four of them clock gates and four clock buffers), four other resizes (three
+of them leaf clock buffers sized down), one cell moved, and two hold delay
+cells added, no cell removed, and no supply wire or macro changed. At the
+slow corner, with the OCV derate taken off, the command ingresses' ready
+and credit registers and three of their bank-valid registers capture 9.5 to
+16.8 ps later than in the first stepping, and the free port's 48 output
+registers 2.4 to 11.8 ps sooner (its clock gate is SLVT). The rounds keep
+every register on a port path within 4.8% of the period (38.4 ps) of the
+port registers' mean clock arrival, from which the port budgets count,
+where the specification allows 5% (40 ps); the furthest, the command
+ingresses' credit registers, are 36.0 ps after the mean in the flow's
+timing. The second stepping's netlist, Liberty and SPEF therefore differ
+from the first, while its LEF, pins and scan order do not, and the chip
+must be timed with the views of the stepping it is built for
+(``build/views/base/`` and ``build/views/eco/``). The second stepping meets
+800 ps in the flow's timing (+3.45 ps setup, +4.94 ps hold at the fast
+corner) and in the sign-off command's slack check (+6.7 ps setup, +3.5 ps
+hold, recording run of commit ``2bb4e38``); its sign-off figures are given
+in *Reference-count tracker: 1.25 GHz timing ECO*, section 5.2.
