@@ -45,13 +45,16 @@ counts cells and macros. The DRC column is the router's own count after
 detailed routing; sign-off's deck is run in the records.
 
 The 1.25 GHz revision is not a run of its own: it is run 007 changed by the
-ECO rounds of commit ``7a5c979`` (setup +1.9 ps at 800 ps in the flow,
-2,454 instances touched), whose notes are in *Reference-count tracker:
-1.25 GHz timing ECO*, section 5.
+ECO rounds of commit ``7a74b64`` (setup +3.45 ps at 800 ps in the flow,
+2,449 instances touched), whose notes are in *Reference-count tracker:
+1.25 GHz timing ECO*, section 5, and whose record is *Run 007 revision:
+ECO rounds within port skew*.
 
-``runs/signoff.csv`` is written by the sign-off command's recording run
-(``signoff run signoff/refcount_tracker.toml --record``); its rows are those
-of run 007's run on commit ``1b21405``, which gave SIGNOFF PASS.
+``runs/signoff.csv`` is written by the sign-off command's recording runs
+(``signoff run CONFIGURATION --record``). Its ``refcount_tracker`` rows are
+those of run 007's run on commit ``1b21405``, which gave SIGNOFF PASS, and
+its ``refcount_tracker_eco`` rows those of the revision's run on commit
+``2bb4e38``, which gave SIGNOFF PASS.
 
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
