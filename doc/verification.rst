@@ -837,3 +837,10 @@ minutes, most of them in the clock report, which runs twice. It rejected
 and with it the words of the message, so the clean copy seemed to fail too.
 The message now includes the count of unmatched queries, and a second run
 of that fault alone passed.
+
+The base's release run of the sign-off command on run 007 (commit
+``290ce28``, with the release marks in place) planted all six faults, and
+its faults check passed 6 of 6 in 670 s, each check failing with the
+message of the table (*Release 1.0: release runs of the sign-off command*,
+section 1). The revision's four faults were planted and caught in its
+recording run; its release run has not been made.

@@ -56,6 +56,11 @@ those of run 007's run on commit ``1b21405``, which gave SIGNOFF PASS, and
 its ``refcount_tracker_eco`` rows those of the revision's run on commit
 ``2bb4e38``, which gave SIGNOFF PASS.
 
+The release runs of the sign-off command (``--release``) are recorded in
+*Release 1.0: release runs of the sign-off command*: the base's, on commit
+``290ce28``, gives SIGNOFF PASS, with every figure equal to the recording
+run's within its tolerance; the revision's has not been run.
+
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
 and 3.09% on VSS.
