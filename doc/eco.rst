@@ -470,12 +470,12 @@ round 2 (section 2) is what keeps it.
   check and +3.45 ps in the flow, and hold +3.5 ps in the sign-off
   command's, under the rounds' own margins of 10 ps and 4 ps; the limits
   (no negative slack) are met, with little room left.
-- No release run (``--release``) of the revision, so release 1.0 has not
-  been made; the base's, on commit ``290ce28``, gives SIGNOFF PASS
-  (*Release 1.0: release runs of the sign-off command*). Each takes four
-  to five hours; one whole run held up to 29 GB of the machine's 47 GB
-  (with a rebuild beside it), so the runs are made one at a time and not
-  side by side.
+- The revision's release run (``--release``, on commit ``238cb9d``,
+  4 h 30 min) gives SIGNOFF PASS with the recording run's figures, and the
+  base's, on commit ``290ce28``, too; release 1.0 is made (*Release 1.0:
+  release runs of the sign-off command*). One whole run held up to 29 GB of
+  the machine's 47 GB (with a rebuild beside it), so the runs were made one
+  at a time and not side by side.
 - ``make signoff`` was not run as one command from a clean checkout; its
   builds and the project's own checks were (*Run 007 revision: ECO rounds
   within port skew*, section 4).

@@ -842,5 +842,6 @@ The base's release run of the sign-off command on run 007 (commit
 ``290ce28``, with the release marks in place) planted all six faults, and
 its faults check passed 6 of 6 in 670 s, each check failing with the
 message of the table (*Release 1.0: release runs of the sign-off command*,
-section 1). The revision's four faults were planted and caught in its
-recording run; its release run has not been made.
+section 1). The revision's release run (commit ``238cb9d``) planted its
+four faults, as its recording run had, and its faults check passed 4 of 4
+in 36 s (section 2 of the same record).

@@ -18,7 +18,7 @@ limited to some checks. ``signoff/pending`` lists nothing.
    Configuration            Stepping                        Commit      Verdict        Run time
    ======================== =============================== =========== ============== ============
    ``refcount_tracker``     base, 1.20 GHz, run 007         ``290ce28`` SIGNOFF PASS   4 h 37 min
-   ``refcount_tracker_eco`` revision, 1.25 GHz, run 007     not run     none           none
+   ``refcount_tracker_eco`` revision, 1.25 GHz, run 007     ``238cb9d`` SIGNOFF PASS   4 h 30 min
                             and the rounds of ``7a74b64``
    ======================== =============================== =========== ============== ============
 
@@ -75,11 +75,52 @@ with its message:
 2. Revision
 ===========
 
-The revision's release run (``signoff run signoff/refcount_tracker_eco.toml
---release``) has not been made. Its recording whole run took 5 h 07 min,
-and one whole run holds 19 to 29 GB of the machine's 47 GB, so the two
-release runs were not run side by side. Until it gives SIGNOFF PASS,
-release 1.0 is not made.
+``signoff run signoff/refcount_tracker_eco.toml --release -j 8 --out
+build/signoff/release_eco`` on commit ``238cb9d``, with the work tree
+clean. Commit ``238cb9d`` differs from ``290ce28`` only in documents (the
+README, the run records and the ECO and verification notes); the build folder held synthesis, run 007, the
+three rounds and the views as make builds them from committed files, the
+same build that the base's release run read (the rounds' DEFs
+byte-identical to the clean checkout's, section 3). The run took
+4 h 30 min at 8 cores, one whole run at a time; the machine's memory in
+use stayed under 23 GB. This time the drop check ran after 1 h 23 min,
+before the constraint audits of the slow corner, which took most of the
+rest. Its last lines:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 4829 s
+   PASS  ir           2 of 2 items passed, 5001 s
+   PASS  clocks       16 of 16 items passed, 15276 s
+   PASS  sdc          21 of 21 items passed, 15276 s
+   PASS  routing      5 of 5 items passed, 16116 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 36 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=217.5 period_ns=0.8 setup_slack_ns=0.006681 hold_slack_ns=0.003516 ... eco_touched_cells=2449
+   SIGNOFF PASS refcount_tracker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check compared all 17 figures (19 items with its own two) with
+the ``refcount_tracker_eco`` rows of ``runs/signoff.csv``, which the
+recording run of commit
+``2bb4e38`` wrote, and found each within its tolerance: setup +6.7 ps and
+hold +3.5 ps at 800 ps, 217.5 mW on the workload, 2,449 instances touched.
+Its drop check read 2.62% on VDD (18.3 mV) and 2.01% on VSS (14.1 mV), the
+recording run's figures, under the 3% of the specification (section 9.2).
+The frozen check passed all 5 items against the base's final database, the
+mutants check caught 27 of 30 and 17 of 20 control mutants, and its DRC
+check left 143,366 markers unjudged, in rules that stock blocks break too
+(143,361 in the base's run).
+
+The faults check planted the four faults of the revision's own checks in
+copies of the build and each check failed with its message:
+
+.. code-block:: text
+
+   eco_all_slvt      the command exited with 2 and printed 'FAIL slvt share'
+   eco_strap_moved   the command exited with 2 and printed 'FAIL grid VDD'
+   eco_cells_moved   the command exited with 2 and printed 'FAIL touch'
+   eco_macro_moved   the command exited with 2 and printed 'FAIL macros'
 
 3. Clean checkout
 =================
@@ -115,7 +156,59 @@ other (about ten hours with the times above), was not run as one command.
 4. Against the README
 =====================
 
-Every base figure of the README's targets table that the release run
-measures (setup and hold slack, power, drop on both rails, mutants, die
-area and aspect) equals the release run's. The revision's figures there
-still come from its recording run of commit ``2bb4e38``.
+Every base figure of the README's targets table that the base's release
+run measures (setup and hold slack, power, drop on both rails, mutants, die
+area and aspect) equals that run's, and every revision figure that the
+revision's release run measures (setup and hold slack at 800 ps, power,
+drop on both rails, mutants, touched instances) equals that run's. The
+README's revision figures still name the recording run of commit
+``2bb4e38``, whose figures the release run repeated.
+
+5. What the release runs leave unchecked
+========================================
+
+A check of the sign-off command can pass on less than the whole design; it
+then prints a note. The notes below are those of the base's release run,
+and the revision's release run printed the same ones but for two counts
+(143,366 DRC markers not judged, 103 files left out of the faults check's
+copies). None of them is a failure, and what they leave out is not covered
+by the release verdict; what the project runs beside each is named with
+it.
+
+.. table:: Notes of the release runs
+
+   ============== ===================================================== ==========================================
+   Check          Note of the sign-off command                          What stands beside it
+   ============== ===================================================== ==========================================
+   equiv, rtl     compared only with ``scan_en`` at 0, and the nine     The shift simulation through every chain
+                  ``scan_out`` outputs not compared                     of the final netlist of both steppings
+                                                                        (``make scan-shift``, ``make
+                                                                        scan-shift-eco``), against the full scan
+                                                                        order of the views
+   rtl            not a full proof: 404 of 114,312 compare points       The equivalence tool's proofs of the
+                  (the write-data inputs of bank 5's record macros      routed netlist (``make equivalence`` in
+                  among them) rest on 20,000 random cycles              CI) and of each round
+                                                                        (``make eco-equivalence-N``) are whole
+                                                                        proofs, with ``scan_en`` held at 0 and
+                                                                        the 36 macros compared at their pins
+   mutants        27 of 30 caught, 17 of 20 in control logic; 28        Survivors 5, 18, 24 and control 96, 103,
+                  mutants set aside by rule, without proof, and         106 are listed in *Verification*; no
+                  redrawn                                               test catches them yet
+   crossings      ``hresetn`` listed with a reason and not verified;    The four-state reset check (``make
+                  structure only; the shift mode not searched           reset-xcheck``)
+   drc            231 of the die's 1,152 windows; 143,361 markers in    The router's own check: 0 violations
+                  14 rules that stock blocks break too, not judged;
+                  the macros taken as their LEF pins
+   lvs            the kit has no LVS deck: metal and vias traced to     None; no device was extracted
+                  the cells' pins
+   antenna        the kit has no antenna rules                          None
+   corners        one set of RC rules for the slow and fast corners     None
+   slack          paths through the macros are estimates (typical       None
+                  timing views only)
+   power, ir      activity from a run without cell delays (no glitch    None; the drop has 0.38 to 0.48 points
+                  power); the macros' power is what Liberty and the     of margin to the 3% limit
+                  3 mW per macro of the limits state; ideal supplies
+                  at the listed points
+   faults         the copies lack the built files of over 1 MB (99 in   Each fault names the files it needs
+                  the base's run, 103 in the revision's)
+   ============== ===================================================== ==========================================

@@ -59,7 +59,9 @@ its ``refcount_tracker_eco`` rows those of the revision's run on commit
 The release runs of the sign-off command (``--release``) are recorded in
 *Release 1.0: release runs of the sign-off command*: the base's, on commit
 ``290ce28``, gives SIGNOFF PASS, with every figure equal to the recording
-run's within its tolerance; the revision's has not been run.
+run's within its tolerance; the revision's, on commit ``238cb9d``, gives
+SIGNOFF PASS too, with its recording run's figures. Release 1.0 is commit
+``238cb9d``.
 
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
