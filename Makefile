@@ -9,7 +9,7 @@ THREADS    ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all model bench bench-verilator synth floorplan place cts route final flow early signoff ci views views-eco scan-shift-eco check-floorplan vt-mix clean
+.PHONY: all model bench bench-verilator synth floorplan place cts route final flow early signoff signoff-base signoff-eco ci views views-eco scan-shift-eco check-floorplan vt-mix clean
 all: flow
 
 # ----------------------------------------------------------------------------
@@ -55,11 +55,12 @@ vt-mix: $(BUILD)/flow/6_final.odb
 early: $(BUILD)/flow/3_place.def
 	signoff run $(SIGNOFF) --early $(BUILD)/flow/3_place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off runs of both steppings, SIGNOFF_CORES each, then the
-# project's own checks of the final layouts. Every check runs even after
-# one has failed, and any failure fails the target. The two runs go one
-# after the other: side by side, each sign-off process held over 20 GB and
-# a 47 GB machine ran out of memory.
+# The whole sign-off run of each stepping, SIGNOFF_CORES each, then the
+# project's own checks of its final layout. Every check runs even after one
+# has failed, and any failure fails the target. Each part builds what it
+# needs from a clean checkout and fits in six hours at 8 cores. make signoff
+# runs the parts one after the other: side by side, each sign-off process
+# held over 20 GB and a 47 GB machine ran out of memory.
 OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck
 ECO_SIGNOFF   := signoff/$(TOP)_eco.toml
 SIGNOFF_CORES ?= 8
@@ -80,13 +81,29 @@ picture-eco: eco-gds
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_LAST)/6_final.def PICTURE_PNG=$(ECO_DIR)/layout.png \
 	  PICTURE_CHANGES="$(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/changes.tsv)"
 
-signoff: gds picture views eco-gds views-eco picture-eco
+ECO_CHECKS    := eco-checks scan-shift-eco $(addprefix eco-equivalence-,$(ECO_ROUNDS))
+
+signoff-base: gds picture views
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco || status=1; \
-	for check in $(OWN_CHECKS) eco-checks scan-shift-eco $(addprefix eco-equivalence-,$(ECO_ROUNDS)); do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	exit $$status
+
+signoff-eco: eco-gds views-eco picture-eco
+	@status=0; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Both parts, and the second even when the first fails
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 ci:
