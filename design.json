@@ -59,13 +59,15 @@
       "tb/refcount_tracker_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/saturated_entries.txt"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=hazards",
+      "+test=hazards +memory_image=saturated_entries",
       "+test=hotspot",
       "+test=errors",
       "+test=backpressure",

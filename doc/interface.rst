@@ -233,6 +233,20 @@ answering DATA_ERROR to misses and inserts, and an uncorrectable record keeps
 its fingerprint answering DATA_ERROR to every command, until a table clear.
 A decrement cannot free such an entry.
 
+A command answered DATA_ERROR because the record of its matching way is
+uncorrectable leaves the following state.
+
+* The record word holds both codewords exactly as they were read, the
+  damaged bits included. The tag words of the bucket are unchanged.
+* The other way of the record word keeps its entry, and its commands answer
+  as if the damaged way were not there.
+* No free command leaves, and no scrub is made.
+* The UNCORRECTABLE counter counts the command once, and CORRECTED does not
+  count it.
+* Every later command of that fingerprint, each member of a combined group
+  included, answers DATA_ERROR with extent 0 and count 0 and is counted
+  again, until a table clear.
+
 The error counters count one at a time, as the reference model executes the
 commands, and each member of a combined group counts as a command. One upset
 is counted once when its fingerprint is not looked up again before the scrub
@@ -297,7 +311,10 @@ the chosen bank stores its word with bit ``bit`` inverted, and also bit
 ``bit + 1`` (mod 128) when ``double`` is 1. ``arm`` then returns to 0. The
 write is the first of that kind made by an update or scrub issued after the
 arm reached the core domain. Every command of that bucket accepted after the
-update reads the damaged word. A tag
+update reads the damaged word. Lookups and illegal commands write nothing and
+never carry the injection. While ``arm`` is 1 they keep the latency of
+section 7, and so does every command of a bucket that holds no update issued
+while the injection was armed. A tag
 macro word holds the tag in [119:0], the valid bit in [120] and the parity in
 [121], and bits [127:122] are unused. A record macro word holds the even way's
 codeword in [63:0] and the odd way's in [127:64]. Ways 0 and 1 share record
@@ -360,6 +377,17 @@ response ports are ready. A bank retires one lookup per cycle and one
 update per two cycles, so the block sustains two commands per cycle while
 commands spread evenly over the banks and at most one count reaches zero per
 cycle.
+
+Commands held in a bank's conflict queue delay the bank's other buckets
+only through the record port that all of them share. A command is held only
+while its bucket has an update in flight or already has commands held, and
+an update of a fingerprint that is in flight whose read or write edge is
+taken is held so that it can be combined. Every other command issues from
+the input queue, in acceptance order, at the first edge at which its read
+and write edges are free and no held command issues. Therefore, while the
+held commands of one bucket drain, an update of another bucket answers
+within 10 cycles, provided that its bank accepted no other command in the 7
+cycles before it and the response ports are ready.
 
 Three limits apply to uneven traffic. A bank returns about one response a
 cycle at most, so commands aimed at one bank are accepted at about one a

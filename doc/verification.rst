@@ -20,18 +20,21 @@ The bench is built from the files in the table below.
 
 .. table:: Testbench files
 
-   ============================== ================================================
-   File                           Contents
-   ============================== ================================================
-   ``tb/refcount_model.sv``       Reference model (package ``refcount_model_pkg``)
-   ``tb/refcount_scoreboard.sv``  Scoreboard and tag pool (package
-                                  ``refcount_scoreboard_pkg``)
-   ``tb/ahb_master.sv``           AHB-Lite master with pipelined transfers
-   ``tb/refcount_tracker_tb.sv``  Clocks, resets, port drivers, monitors,
-                                  handshake assertions, runs
-   ``tb/bank_stall_monitor.sv``   Per-bank stall counters of the rate runs
-   ``tb/run.sh``                  Build with Verilator and run every run
-   ============================== ================================================
+   ====================================== ================================================
+   File                                   Contents
+   ====================================== ================================================
+   ``tb/refcount_model.sv``               Reference model (package ``refcount_model_pkg``)
+   ``tb/refcount_scoreboard.sv``          Scoreboard and tag pool (package
+                                          ``refcount_scoreboard_pkg``)
+   ``tb/ahb_master.sv``                   AHB-Lite master with pipelined transfers
+   ``tb/refcount_tracker_tb.sv``          Clocks, resets, port drivers, monitors,
+                                          handshake assertions, runs
+   ``tb/bank_stall_monitor.sv``           Per-bank stall counters of the rate runs
+   ``tb/run.sh``                          Build with Verilator and run every run
+   ``tests/cases/saturated_entries.txt``  Memory image of entries near the count limit
+                                          (section 1.6), generated
+   ``tests/cases/saturated_entries.py``   Generator of the memory image
+   ====================================== ================================================
 
 The stall counters are the one part that reads the design's inside, through
 hierarchical names. They count and check nothing, and only ``tb/run.sh``
@@ -235,12 +238,59 @@ ready 3,000 cycles after a core reset. Before that rule, two control mutants
 that keep ready low after reset (94 and 95) ran the latency run into the
 sign-off command's time limit and were counted as hung.
 
+1.6 Memory image
+----------------
+
+A count reaches 2^20 - 1 only after about a million increments, which no
+run of the sign-off list can afford. The hazards run therefore starts from
+a memory image that holds entries a few increments below the limit. The
+macro model ``sim/fakeram_256x128.sv``, which the sign-off command also
+uses for the netlists and the mutants, loads ``tests/cases/NAME.txt`` when a
+run gives ``+memory_image=NAME``, and the testbench reads the same file to
+enter the entries in the reference model. The plusarg names no folder, so
+that ``tb/run.sh`` and ``make bench`` can name their logs after the run.
+
+The file gives a load time and a list of words, each with the path of its
+macro instance below the design, the address and the 128-bit word. A model
+takes the words whose path ends its own. The RTL names a macro
+``gen_bank[4].u_bank.u_record0.u_macro``, and the flattened netlists of the
+gate-level runs name it ``\u_gen_bank[4].u_bank.u_record0.u_macro``, which
+Verilator and the simulator print without the escape character, so the end
+of the path matches in both.
+
+The table clear that follows every core reset writes zero into every word,
+and the gate-level runs fill the memories at random before reset, so the
+words are loaded at 400 ns. The clear ends at about 250 ns with the core
+clock at 0.8333 ns. The testbench fails if the command ports were not ready
+by the load time, and sends no command before it.
+
+The image holds the four entries of bucket 222 that the next table lists,
+in every bank, because the sign-off mutants are drawn per bank instance.
+
+.. table:: Entries of the memory image in every bank
+
+   ===== =========== ========= ==============================================
+   Way   Role        Count     Use in the hazards run
+   ===== =========== ========= ==============================================
+   0     single      1,048,571 Taken to the limit one command at a time
+   1     neighbour   5         Shares the record word of way 0, never updated
+   2     group       1,048,572 Taken past the limit by one combined group
+   3     blocker     2         Update ahead of each group, so that the group
+                               waits in the conflict queue
+   ===== =========== ========= ==============================================
+
+``tests/cases/saturated_entries.py`` writes the image. It encodes the tag
+words and record codewords from the tag word and record codeword tables of
+the specification (section 5.1), apart from the RTL's encoder, so a wrong
+check bit shows as a corrected or uncorrectable error in the counters.
+
 2. Runs
 =======
 
 The runs are selected with ``+test=NAME`` and ``+seed=N``. Every run starts
-with both resets and the table clear that follows them. The runs and what
-they cover are listed in the table below.
+with both resets and the table clear that follows them. The hazards run also
+takes ``+memory_image=saturated_entries`` (section 1.6), and fails without
+it. The runs and what they cover are listed in the table below.
 
 .. table:: Runs
 
@@ -251,14 +301,19 @@ they cover are listed in the table below.
                             with updates to 3,072 fingerprints spread over    activity
                             all banks; rate over the last 20,000
    ``+test=latency``        Single commands of every opcode on each port and  R9
-                            bank, and pairs to different banks on one edge
-   ``+test=hazards``        Pairs on one fingerprint and on one bucket at     R5, R6,
-                            distances 0 to 5, combining groups, free credit   model cases
-                            stalls, a hot fingerprint beside a neighbour
+                            bank, pairs to different banks on one edge, and
+                            updates beside a bucket whose held commands drain
+   ``+test=hazards``        Entries of the memory image taken to the count    Saturation,
+                            limit, pairs on one fingerprint and on one bucket R5, R6,
+                            at distances 0 to 5, combining groups, free       model cases
+                            credit stalls, a hot fingerprint beside a
+                            neighbour
    ``+test=hotspot``        30% of commands increment one fingerprint, then   R6
                             lookups and one hot fingerprint in each bank
    ``+test=errors``         Tag and record injections followed by every       R3, R7
-                            opcode on the damaged and nearby fingerprints
+                            opcode on the damaged and nearby fingerprints,
+                            lookups while an injection is armed, the state
+                            that an uncorrectable record leaves
    ``+test=backpressure``   Response and free ports held low under bursts,    R4, R13
                             and a decrement storm to zero on both ports
    ``+test=clear``          Table clear written in mid-traffic, then a        R8
@@ -273,7 +328,7 @@ they cover are listed in the table below.
    ``+test=registers``      The registers run with ``core_clk`` at 1.6 ns     Register
    ``+core_period_ns=1.6``                                                    crossing
    ``+test=saturation``     About 2^20 increments of one fingerprint, then    Saturation
-                            PINNED on every opcode
+                            PINNED on every opcode (not in the sign-off list)
    ======================== ================================================= ==============
 
 2.1 Workload
@@ -300,15 +355,64 @@ to the first edge at which its response is valid, with the response ports
 always ready. Only this run prints ``FIGURE idle_latency_cycles N``, the
 longest latency seen. The interface gives 8 cycles and the limit is 9.
 
-Last, from each port and in each bank, an entry with count 1 is decremented
+Then, from each port and in each bank, an entry with count 1 is decremented
 to zero, and a lookup in the next bank is sent on the other port on the same
 edge, while both response ports and the free port are held not ready for 40
 cycles. Both responses and the free command must be offered within 9 cycles
 of acceptance (interface, section 1.1). The run prints the longest offer
 latency of responses and of free commands, which is 8 for both.
 
+Last, the booked-port rule of the interface (section 7) is checked while
+the held commands of one bucket drain. Seven inserts of different
+fingerprints go to one empty bucket on consecutive cycles, so the first
+issues, the other six are held in the conflict queue and drain about one in
+four cycles, and three of them answer FULL. Four updates of other, idle
+buckets of the bank follow on the same port: an insert of a new
+fingerprint, an increment, a decrement and an insert-or-increment of
+entries set up before. The first is accepted 8 to 15 cycles after the last
+insert, and each of the others 8 cycles after the one before, so the bank
+has accepted no other command in the 7 cycles before each update and the
+eight offsets meet every phase of the drain twice. This is done in every
+bank from alternating ports, and each update must be answered within 10
+cycles. The run fails if the ports did not accept on the planned edges. It
+prints the longest latency for each offset, as the next table gives for
+the RTL and for two copies of ``rtl/bank_issue.sv`` with the booked-port
+rule changed (section 3).
+
+.. table:: Longest latency of the updates beside a draining bucket, in cycles
+
+   ============================================== == == == == == == == ==
+   First update after the last insert (cycles)    8  9  10 11 12 13 14 15
+   ============================================== == == == == == == == ==
+   RTL                                            8  10 10 9  8  10 9  8
+   ``queue_same_1`` taken as 1 in the rule        8  18 10 9  8  14 9  8
+   ``(queue_same_1 || queue_same_2)`` inverted    8  18 10 9  8  14 9  8
+   ============================================== == == == == == == == ==
+
+The RTL meets the bound of 10 cycles with no cycle to spare. Both copies
+put an update of an idle bucket that meets a booked edge into the conflict
+queue behind the held inserts, where it waits for them to drain.
+
 2.3 Hazards
 -----------
+
+The run starts with the entries of the memory image (section 1.6), before
+any other command. Every entry is looked up first, which shows that the
+image was loaded. In every bank the single entry is then taken to the limit
+one command at a time (increments in even banks, insert-or-increments in
+odd ones), and the command that reaches 1,048,575 must answer HIT with it.
+An increment, an insert-or-increment and a decrement follow, each alone,
+then two pairs of decrements on both ports and a group of four decrements
+behind an increment of the blocker. Each must answer PINNED with 1,048,575
+and the stored extent, and a lookup HIT with 1,048,575. The group entry is
+taken past the limit by six updates on consecutive cycles behind an
+increment of the blocker, on both ports in even banks and on port 0 in odd
+ones. These join the conflict queue and are combined, and the members must
+answer HIT up to 1,048,575 and PINNED after it (specification, section
+5.4). Last, both pinned entries must look up at 1,048,575, and the
+neighbour with the count and extent of the image. The case fails if a free
+command leaves, if the counts of HIT and PINNED answers differ from the 108
+and 84 that it plans, or if an error counter moves.
 
 Each pair case sets up a bucket with spaced commands, waits until it is
 quiet, and then sends two commands at a distance of 0 to 5 cycles, either
@@ -427,11 +531,32 @@ error counters are read after every case.
   other port or the same one. The update's booked edges hold the scrub back
   for a cycle or more, but it must still be made (interface, section 4), so
   a lookup of F 30 cycles later must not count the error again.
-* A double-bit error answered DATA_ERROR by eight back-to-back increments
-  on both ports, by a group of three increments behind G, and by every
-  opcode, each counted as uncorrectable.
-* A table clear, after which the counters are unchanged and the damaged
-  fingerprint misses.
+* A double-bit error in F, which sits in way 1 beside G in way 0, answered
+  DATA_ERROR by eight back-to-back increments on both ports, by a group of
+  three increments behind G, and by every opcode, each counted as
+  uncorrectable. The flip is made at bits 80 and 81 of the record word,
+  which is F's half.
+* In every bank, a record injection is armed, and lookups of three entries,
+  a lookup that misses and an illegal command of the bank follow, each
+  alone in the bank and 16 cycles after the one before. Each must answer
+  within 8 cycles (interface, sections 5 and 7), and INJECT must
+  still read armed after them. An increment of a fourth entry then takes
+  the flip, which a lookup of its fingerprint shows as a corrected error
+  (even banks) or DATA_ERROR (odd banks), and the three entries looked up
+  before must read without error.
+* In every bank, the state that an uncorrectable record leaves (interface,
+  section 4). F has a count of 1 and shares its record word with G, and a
+  write of G puts a double flip into F's codeword, in way 0 in even banks
+  and in way 1 in odd ones. Every opcode on F must answer DATA_ERROR with
+  extent 0 and count 0, three times: before and after G is looked up,
+  incremented and decremented, and after G is freed by a decrement group
+  and H is inserted into its way. Groups of four increments,
+  insert-or-increments and decrements of F are sent behind an increment of
+  G, and every member must answer DATA_ERROR. The counters are cleared at
+  the start, and UNCORRECTABLE must then read 24, the number of DATA_ERROR
+  answers, and CORRECTED 0. Only G's free command may leave.
+* A table clear, after which the counters are unchanged and every damaged
+  fingerprint of the two cases above misses.
 
 2.6 Backpressure
 ----------------
@@ -558,9 +683,11 @@ only this run checks that the address and data are held past that edge.
 2.12 Saturation
 ---------------
 
-A fingerprint is incremented on both ports in every cycle until its count
-reaches 2^20 - 1, and 100 cycles more, so that combined groups cross the
-limit. Every opcode must then answer PINNED (a lookup answers HIT) with count
+This run is made by ``tb/run.sh`` and ``make bench`` only, because it takes
+about a minute. The hazards run of the sign-off list reaches the limit from
+the memory image (section 2.3). A fingerprint is incremented on both ports
+in every cycle until its count reaches 2^20 - 1, and 100 cycles more, so
+that combined groups cross the limit. Every opcode must then answer PINNED (a lookup answers HIT) with count
 1,048,575, and a neighbour in the bucket is decremented and freed. Finally a
 single-bit error is injected into the pinned record through a write of its
 partner way. A PINNED increment counts it and writes the record back
@@ -571,8 +698,8 @@ corrected, so the lookups that follow count nothing more.
 
 The results on the RTL, with the Verilator build of ``tb/run.sh`` and every
 run started from random flip-flop and memory contents, are given in the
-table below. The seconds are wall time of one run at a time on two cores.
-In the simulator (``make bench``, two threads) all 26 runs pass in 42
+table below. The seconds are wall time of one run at a time on four cores.
+In the simulator (``make bench``, four threads) all 26 runs pass in 33
 seconds, the workload run gives 1,977 commands per 1,000 cycles and the
 hotspot run 1,450.
 
@@ -581,51 +708,97 @@ hotspot run 1,450.
    ======================== ====== ======= ========= ===================================================
    Run                      Result Seconds Cycles    Figures and notes
    ======================== ====== ======= ========= ===================================================
-   ``+test=workload``       pass   1.4     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
+   ``+test=workload``       pass   1.2     21,503    ``commands_per_kcycle 1978``, 1,385 frees in the
                                                      window
-   ``+test=latency``        pass   0.5     5,831     ``idle_latency_cycles 8``, offers after 8 cycles
-                                                     with every ready low
-   ``+test=hazards``        pass   1.8     21,889    neighbour of a hot fingerprint waited at most 21
-                                                     cycles
-   ``+test=hotspot``        pass   0.9     16,413    1,422 commands per 1,000 cycles with 30% on one
+   ``+test=latency``        pass   0.5     9,647     ``idle_latency_cycles 8``, offers after 8 cycles
+                                                     with every ready low; updates beside a draining
+                                                     bucket answered after 10 cycles at most
+   ``+test=hazards``        pass   1.8     22,977    108 HIT and 84 PINNED answers from the memory
+   ``+memory_image=``                                image; neighbour of a hot fingerprint waited at
+   ``saturated_entries``                             most 21 cycles
+   ``+test=hotspot``        pass   1.3     16,413    1,422 commands per 1,000 cycles with 30% on one
                                                      fingerprint; lookups to one bank 1,001,
                                                      increments of one fingerprint 1,001
-   ``+test=errors``         pass   1.8     35,996    198 DATA_ERROR answers, counters exact
+   ``+test=errors``         pass   2.4     45,567    362 DATA_ERROR answers, counters exact
    ``+test=backpressure``   pass   0.6     11,275    decrement storm 963 commands and 963 frees per
                                                      1,000 cycles; offers held 1,432, 1,014 and 3,470
-   ``+test=clear``          pass   0.3     5,133     two clears
+   ``+test=clear``          pass   0.5     5,133     two clears
    ``+test=registers``      pass   0.6     11,287    longest wait 5 ``hclk`` cycles
    ``+test=resets``         pass   0.8     14,566    a register write takes 7 ``hclk`` cycles
-   ``+test=random +seed=1`` pass   0.6     8,208     5,033 commands, one clear; offers held 4,016,
+   ``+test=random +seed=1`` pass   0.5     8,208     5,033 commands, one clear; offers held 4,016,
                                                      3,422 and 1,020
-   ``+test=random +seed=2`` pass   0.6     8,157     4,812 commands, one clear; offers held 3,226,
+   ``+test=random +seed=2`` pass   0.5     8,157     4,812 commands, one clear; offers held 3,226,
                                                      4,359 and 1,192
    ``+test=registers``      pass   0.9     9,592     longest wait 7 ``hclk`` cycles, core clock at
    ``+core_period_ns=1.6``                           1.6 ns
-   ``+test=saturation``     pass   61.0    1,049,635 saturated after 1,048,576 cycles, one update a
+   ``+test=saturation``     pass   57.4    1,049,635 saturated after 1,048,576 cycles, one update a
                                                      cycle
    ======================== ====== ======= ========= ===================================================
 
 The offers held are those of ``rsp0``, ``rsp1`` and ``free`` in that order.
-The twelve runs of the sign-off list take 10.8 seconds together, against
+The twelve runs of the sign-off list take 11.6 seconds together, against
 the sign-off command's budget of 40 seconds. The handshake probe of every
 cycle takes about a third of that. The hotspot rate is set by the record
 port of the hot bank, as the specification (section 2.3) derives from the
 stall counters. It has no locked limit, so the run passes.
 
-The sign-off command's coverage check of 2026-12-24 (run ``cov_tb``) passed
-with 98.9% of lines (659 of 666) and 98.8% of branches (257 of 260). The
-points left are the saturation branches of the modify stage, which only
-the saturation run reaches.
+The sign-off command's gate-level check (``--only gatesim``) passed all
+twelve runs on the synthesized and the final netlist, each from three
+random starts and from all ones, in both configurations: the base
+(``signoff/refcount_tracker.toml``, 24 of 24 items in 783 s) and the
+revision (``signoff/refcount_tracker_eco.toml``, 24 of 24 in 764 s), with
+the memory image, the draining bucket and the added error cases in the
+bench. In every netlist run the hazards run loaded the image into the
+macros of the flattened netlist and gave the 108 HIT and 84 PINNED answers
+of the RTL, and the latency run the same longest latencies beside a
+draining bucket.
 
-The latest mutant check, of 2026-12-24 on the bench with the handshake
-checks (run ``signoff_mut_v``, only the mutant check of
-``signoff/refcount_tracker.toml``), caught 27 of the 30 mutants drawn over
-all modules, against a bar of 26, and 17 of the 20 drawn in control logic,
-against 14. The draw is the same as that of the earlier run ``mut_tb``,
-which caught 27 and 16, and of the first check, which caught 24 and 15.
-The cases added since the first check caught five more, as the next table
-shows.
+Each check added for saturation, the booked-port rule, the injection
+carrier and the state after an uncorrectable record was seen to fail on a
+faulty copy of the RTL or of the memory image, built outside the
+repository and not kept. The faults and the first error that each run
+reported are given in the next table.
+
+.. table:: Added checks against faulty copies
+
+   ============================================ ============= ================================================
+   Fault in the copy                            Run           First error
+   ============================================ ============= ================================================
+   Saturation compare of the modify stage       hazards       Insert-or-increment of a pinned entry answered
+   stuck at 0                                                 HIT with count 1 instead of PINNED, then a
+                                                              free command that was not owed
+   Memory image loaded at 100 ns                hazards       ``the table clear after reset ended at 250.6
+                                                              ns, after the memory image was loaded at 100.0
+                                                              ns``, then MISS on the first lookups
+   Hamming check bit 2 of a record codeword     hazards       CORRECTED reads 1, expected 0
+   inverted in the image
+   ``queue_same_1`` taken as 1 in the           latency       An insert of a new entry beside a draining
+   booked-port rule                                           bucket answered after 18 cycles, beyond 10
+   ``(queue_same_1 || queue_same_2)`` inverted  latency       The same, 18 cycles
+   in the booked-port rule
+   Lookups flagged as carriers, and an          errors        INJECT reads disarmed after the lookups, and
+   injection taken without a write                            the carrier then reads clean
+   A decrement of an uncorrectable record       errors        The decrement of F (count 1) in the state case
+   shrinks its count                                          sent a free command that was not owed, and F
+                                                              then missed
+   ============================================ ============= ================================================
+
+The sign-off command's coverage check of 2026-12-26 (run ``mutants``, with
+the memory image) passed with 100% of lines (666 of 666) and 100% of
+branches (260 of 260). The check of 2026-12-24 had left the saturation
+branches of the modify stage, which no run of the sign-off list reached
+then.
+
+The latest mutant check, of 2026-12-26 on the bench with the memory image,
+the draining bucket and the added error cases (run ``mutants``,
+``--only design,bench,coverage,mutants`` of ``signoff/refcount_tracker.toml``),
+caught 29 of the 30 mutants drawn over all modules, against a bar of 26,
+and 18 of the 20 drawn in control logic, against 14, in 580 s. One mutant
+of the first draw changed only a clock gate's test pin and was set aside
+and redrawn. The draw is the same as that of the earlier runs
+``signoff_mut_v`` and ``mut_tb``, which caught 27 and 17, and 27 and 16,
+and of the first check, which caught 24 and 15. The cases added since the
+first check caught eight more, as the next table shows.
 
 .. table:: Mutants caught by the added cases
 
@@ -645,36 +818,33 @@ shows.
    Free port register loaded only while           Free command due check (section 1.4), first in
    ``free_ready`` is high (mutant 102, control    the random run with seed 1
    draw)
+   Saturation compare stuck at 0 (mutant 5,       Entries of the memory image taken to the count
+   bank 4)                                        limit in the hazards run
+   Booked-port rule always true (mutant 24,       Updates of idle buckets beside a draining bucket
+   bank 4)                                        in the latency run
+   Booked-port rule inverted (mutant 96, bank 4,  The same case
+   control draw)
    ============================================== =================================================
 
-The six survivors of both draws in run ``signoff_mut_v`` are listed in the
-next table. The rates quoted for the two booked-port mutants come from runs
-of the check's own build with that mutant on.
+The three survivors of both draws in run ``mutants`` are listed in the next
+table.
 
 .. table:: Surviving mutants
 
    ============================================== =================================================
    Mutant                                         Why no run fails
    ============================================== =================================================
-   Saturation compare stuck at 0 (bank 4)         Reached only by the saturation run, which is not
-                                                  in the sign-off list
    Single-error select stuck at 1 in the SEC-DED  Changes data only where the answer is already
-   correction (bank 1)                            DATA_ERROR
-   Booked-port rule always true (bank 4)          Every update that meets a booked edge joins the
-                                                  conflict queue, whatever its fingerprint. Each
-                                                  bucket keeps its order, and the rate does not
-                                                  fall (workload 1,981 against 1,978)
-   Booked-port rule inverted (bank 4, control     An update of an in-flight fingerprint waits a
-   draw)                                          cycle or two at the input queue head and then
-                                                  joins the conflict queue all the same. One hot
-                                                  fingerprint in bank 4 is still accepted at 998
-                                                  per 1,000 cycles
+   correction (mutant 18, bank 1)                 DATA_ERROR
    Injection flag set on every command issued     A lookup issued while an injection is armed is
-   while armed (bank 1, control draw)             treated as a carrier. It writes nothing, so it
+   while armed (mutant 103, bank 1, control draw) treated as a carrier. It writes nothing, so it
                                                   only holds later commands of its bucket in the
-                                                  conflict queue for a few cycles
+                                                  conflict queue for a few cycles. The lookups of
+                                                  the carrier case (section 2.5) still answer
+                                                  within 8 cycles and leave the injection armed
    Combine enable of member 0 in conflict queue   A combine never writes member 0, so the term is
-   entry 0 stuck at 0 (bank 0, control draw)      always 0, but the check's proof did not finish
+   entry 0 stuck at 0 (mutant 106, bank 0,        always 0, but the check's proof did not finish
+   control draw)
    ============================================== =================================================
 
 4. Limits of the testbench
@@ -684,8 +854,13 @@ The following points are not checked, or are checked only in part.
 
 * The saturation run takes about 1,050,000 cycles and about 61 seconds,
   more than the whole budget of the sign-off runs. It is therefore run only by
-  ``tb/run.sh`` and is not in the sign-off list of runs. No run of the
-  sign-off list reaches a saturated count.
+  ``tb/run.sh`` and ``make bench`` and is not in the sign-off list of runs.
+  The hazards run of the sign-off list reaches saturated counts from the
+  memory image, so only the long run counts an entry up to the limit from
+  an insert.
+* The memory image is loaded at 400 ns. With a core period above about
+  1.38 ns the table clear after reset ends later, and the hazards run then
+  fails.
 * The counters' saturation at 2^32 - 1 is not reached.
 * A lookup of a corrected fingerprint inside the scrub window of about 8
   cycles may count the error again (the interface, section 4). Injection

@@ -41,6 +41,13 @@ package refcount_scoreboard_pkg;
     logic [FINGERPRINT_BITS-1:0] watched;
     longint      watched_wait;
 
+    // Commands whose latency a case bounds, by fingerprint
+    bit          timed [logic [FINGERPRINT_BITS-1:0]];
+    longint      timed_wait;
+    longint      timed_limit;
+    string       timed_case;
+    longint      accept_cycles [$];
+
     function new(refcount_model reference_model, int pool_size);
       model = reference_model;
       errors = 0;
@@ -51,6 +58,9 @@ package refcount_scoreboard_pkg;
       longest_wait = 0;
       watched = '0;
       watched_wait = 0;
+      timed_wait = 0;
+      timed_limit = 0;
+      timed_case = "";
       foreach (status_seen[i])
         status_seen[i] = 0;
       set_pool(pool_size);
@@ -113,6 +123,8 @@ package refcount_scoreboard_pkg;
         tag_free_owed[tag] = 1;
       end
       accepted++;
+      if (timed.num() > 0)
+        accept_cycles.push_back(cycle);
       if (verbose)
         $display("cycle %0d: port %0d accepts tag %03h opcode %0d fingerprint %032h -> status %0d count %0d",
                  cycle, port, tag, command.opcode, command.fingerprint,
@@ -141,6 +153,14 @@ package refcount_scoreboard_pkg;
         longest_wait = cycle - accepted_at[tag];
       if (issued[tag].fingerprint == watched && cycle - accepted_at[tag] > watched_wait)
         watched_wait = cycle - accepted_at[tag];
+      if (timed.exists(issued[tag].fingerprint)) begin
+        if (cycle - accepted_at[tag] > timed_wait)
+          timed_wait = cycle - accepted_at[tag];
+        if (timed_limit > 0 && cycle - accepted_at[tag] > timed_limit)
+          fail($sformatf("cycle %0d: tag %03h opcode %0d fingerprint %032h accepted at cycle %0d answered after %0d cycles, beyond %0d (%s)",
+                         cycle, tag, issued[tag].opcode, issued[tag].fingerprint, accepted_at[tag],
+                         cycle - accepted_at[tag], timed_limit, timed_case));
+      end
       status_seen[observed.status[2:0]]++;
       expected.delete(tag);
       issued.delete(tag);

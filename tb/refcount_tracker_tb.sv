@@ -1051,6 +1051,181 @@ module refcount_tracker_tb;
     if (longest_response_offer > 9 || longest_free_offer > 9)
       fail($sformatf("offers came %0d cycles (response) and %0d cycles (free command) after acceptance, beyond 9",
                      longest_response_offer, longest_free_offer));
+
+    drain_case();
+  endtask
+
+  // Distinct buckets of a bank whose four ways are all blank in the model
+  function automatic void fresh_buckets(int bank, int count, ref int buckets [$]);
+    int bucket;
+    bit blank;
+    buckets.delete();
+    while (buckets.size() < count) begin
+      bucket = below(256);
+      blank  = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (model.table_ways[bank][bucket][w] != '0)
+          blank = 0;
+      foreach (buckets[i])
+        if (buckets[i] == bucket)
+          blank = 0;
+      if (blank)
+        buckets.push_back(bucket);
+    end
+  endfunction
+
+  // Seven inserts of different fingerprints to one bucket on consecutive
+  // cycles: the first issues, and the rest are held and drain about one in
+  // four cycles (four fit, three answer FULL). Updates of four idle buckets
+  // of the bank follow, the first 8 to 15 cycles after the last insert and
+  // the others 8 cycles apart, so that every phase of the drain is met. Each
+  // must answer within 10 cycles (interface, section 7).
+  task automatic drain_case();
+    logic [FINGERPRINT_BITS-1:0] probes [4];
+    logic [3:0]                  probe_opcodes [4];
+    int                          buckets [$];
+    longint                      accepts [$];
+    longint                      worst_by_offset [8];
+    string                       worst;
+    int                          port;
+    probe_opcodes = '{OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_INSERT};
+    foreach (worst_by_offset[i])
+      worst_by_offset[i] = 0;
+    board.timed_limit = 10;
+
+    for (int b = 0; b < banks; b++)
+      for (int offset = 0; offset < 8; offset++) begin
+        port = (b + offset) % 2;
+        fresh_buckets(b, 5, buckets);
+        foreach (probes[k])
+          probes[k] = make_fingerprint(b, buckets[k + 1]);
+        prepare(probes[1], 1);
+        prepare(probes[2], 2);
+        prepare(probes[3], 1);
+        wait_quiet();
+
+        board.timed.delete();
+        foreach (probes[k])
+          board.timed[probes[k]] = 1;
+        board.timed_wait = 0;
+        board.timed_case = $sformatf("bank %0d, port %0d, first update %0d cycles after the last of seven inserts to bucket %0d",
+                                     b, port, 8 + offset, buckets[0]);
+        board.accept_cycles.delete();
+        for (int i = 0; i < 7; i++)
+          send(port, OP_INSERT, make_fingerprint(b, buckets[0]));
+        foreach (probes[k]) begin
+          idle(port, k == 0 ? 7 + offset : 7);
+          send(port, probe_opcodes[k], probes[k]);
+        end
+        wait_quiet();
+
+        // The case holds only if the ports accepted on the planned edges
+        accepts = board.accept_cycles;
+        if (accepts.size() != 11 || accepts[6] - accepts[0] != 6 || accepts[7] - accepts[6] != 8 + offset
+            || accepts[8] - accepts[7] != 8 || accepts[9] - accepts[8] != 8 || accepts[10] - accepts[9] != 8)
+          fail($sformatf("drain case not accepted as planned (%s): %p", board.timed_case, accepts));
+        if (board.timed_wait > worst_by_offset[offset])
+          worst_by_offset[offset] = board.timed_wait;
+      end
+
+    board.timed.delete();
+    board.timed_limit = 0;
+    worst = "";
+    foreach (worst_by_offset[offset])
+      worst = {worst, $sformatf(" %0d", worst_by_offset[offset])};
+    $display("latency: updates beside a draining bucket answered after at most%s cycles, first update 8 to 15 cycles after the inserts",
+             worst);
+  endtask
+
+  // ==========================================================================
+  // Memory image
+  // ==========================================================================
+
+  // The macro model loads the words of tests/cases/NAME.txt, given as
+  // +memory_image=NAME, at the file's load_ns, and the bench reads the
+  // entries that those words hold
+  localparam int IMAGE_ROLES = 4;
+  localparam string IMAGE_ROLE_NAMES [IMAGE_ROLES] = '{"single", "neighbour", "group", "blocker"};
+
+  string                       image_file = "";
+  real                         image_load_ns = -1.0;
+  int                          image_entries = 0;
+  bit                          image_present [MAX_BANKS];
+  int                          image_bucket [MAX_BANKS];
+  int                          image_way [MAX_BANKS][IMAGE_ROLES];
+  logic [FINGERPRINT_BITS-1:0] image_fingerprint [MAX_BANKS][IMAGE_ROLES];
+  logic [EXTENT_BITS-1:0]      image_extent [MAX_BANKS][IMAGE_ROLES];
+  int                          image_count [MAX_BANKS][IMAGE_ROLES];
+
+  task automatic read_image();
+    int                          file;
+    string                       line;
+    string                       keyword;
+    string                       role;
+    int                          bank;
+    int                          bucket;
+    int                          way;
+    int                          count;
+    int                          index;
+    logic [FINGERPRINT_BITS-1:0] fingerprint;
+    logic [EXTENT_BITS-1:0]      extent;
+    foreach (image_present[b])
+      image_present[b] = 0;
+    file = $fopen(image_file, "r");
+    if (file == 0) begin
+      fail($sformatf("memory image %s cannot be read", image_file));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      keyword = "";
+      void'($sscanf(line, "%s", keyword));
+      if (keyword == "load_ns")
+        void'($sscanf(line, "%s %f", keyword, image_load_ns));
+      if (keyword != "entry")
+        continue;
+      if ($sscanf(line, "%s %d %d %d %s %h %h %d", keyword, bank, bucket, way, role, fingerprint, extent, count) != 8)
+        fail($sformatf("memory image line not read: %s", line));
+      index = -1;
+      foreach (IMAGE_ROLE_NAMES[r])
+        if (IMAGE_ROLE_NAMES[r] == role)
+          index = r;
+      if (index < 0 || bank >= MAX_BANKS || model.bank_of(fingerprint) != bank || model.bucket_of(fingerprint) != bucket) begin
+        fail($sformatf("memory image entry does not fit %0d banks: %s", banks, line));
+        continue;
+      end
+      image_present[bank]            = 1;
+      image_bucket[bank]             = bucket;
+      image_way[bank][index]         = way;
+      image_fingerprint[bank][index] = fingerprint;
+      image_extent[bank][index]      = extent;
+      image_count[bank][index]       = count;
+      image_entries++;
+    end
+    $fclose(file);
+    if (image_load_ns < 0.0)
+      fail($sformatf("memory image %s gives no load_ns", image_file));
+  endtask
+
+  // Waits for the macros to load the image and enters it in the model
+  task automatic enter_image();
+    way_t entry;
+    while ($realtime < image_load_ns + core_period_ns)
+      @(posedge core_clk);
+    for (int b = 0; b < banks; b++) begin
+      if (!image_present[b]) begin
+        fail($sformatf("memory image %s holds no entry for bank %0d", image_file, b));
+        continue;
+      end
+      for (int r = 0; r < IMAGE_ROLES; r++) begin
+        entry        = '0;
+        entry.key    = image_fingerprint[b][r][127:BUCKET_BITS];
+        entry.valid  = 1'b1;
+        entry.parity = ^{entry.key, entry.valid};
+        entry.extent = image_extent[b][r];
+        entry.count  = COUNT_BITS'(image_count[b][r]);
+        model.table_ways[b][image_bucket[b]][image_way[b][r]] = entry;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1100,6 +1275,8 @@ module refcount_tracker_tb;
               '{OP_DECREMENT, OP_LOOKUP}, '{OP_LOOKUP, OP_INCREMENT}, '{OP_DECREMENT, OP_INSERT},
               '{OP_INCREMENT, OP_INSERT}, '{OP_DECREMENT, OP_DECREMENT}, '{OP_INSERT, OP_DECREMENT}};
     starting_count = '{3, 3, 3, 2, 0, 0, 1, 2, 1, 0, 1, 0};
+
+    saturation_case();
 
     // Pairs on one fingerprint and on two of one bucket, at distances 0 to 5
     case_index = 0;
@@ -1299,6 +1476,124 @@ module refcount_tracker_tb;
 
     tagged_groups();
     model_cases();
+  endtask
+
+  // Entries of the memory image, a few increments below the count limit in
+  // every bank. The single entry reaches the limit one command at a time,
+  // the group entry inside a group combined behind an update of the blocker,
+  // and the neighbour shares the single entry's record word untouched.
+  task automatic saturation_case();
+    logic [FINGERPRINT_BITS-1:0] single;
+    logic [FINGERPRINT_BITS-1:0] neighbour;
+    logic [FINGERPRINT_BITS-1:0] group;
+    logic [FINGERPRINT_BITS-1:0] blocker;
+    logic [3:0]                  opcode;
+    longint                      freed_before;
+    longint                      pinned_before;
+    longint                      hits_before;
+    int                          pinned_expected;
+    int                          hits_expected;
+
+    if (image_file == "") begin
+      fail("the hazards run needs +memory_image with the entries near the count limit");
+      return;
+    end
+    enter_image();
+    freed_before  = board.freed;
+    pinned_before = board.status_seen[ST_PINNED];
+    hits_before   = board.status_seen[ST_HIT];
+    pinned_expected = 0;
+    hits_expected   = 0;
+
+    // A lookup of every entry first shows that the image was loaded
+    for (int b = 0; b < banks; b++)
+      for (int r = 0; r < IMAGE_ROLES; r++)
+        send(r % 2, OP_LOOKUP, image_fingerprint[b][r]);
+    align();
+    wait_quiet();
+    hits_expected += banks * IMAGE_ROLES;
+
+    for (int b = 0; b < banks; b++) begin
+      single    = image_fingerprint[b][0];
+      neighbour = image_fingerprint[b][1];
+      group     = image_fingerprint[b][2];
+      blocker   = image_fingerprint[b][3];
+      opcode    = b % 2 == 0 ? OP_INCREMENT : OP_INSERT;
+
+      // One at a time up to the limit, which answers HIT with 1048575
+      while (model.count_of(single) < int'(COUNT_MAX)) begin
+        send(b % 2, opcode, single);
+        wait_quiet();
+        hits_expected++;
+      end
+      if (!model.table_ways[b][image_bucket[b]][image_way[b][0]].saturated)
+        fail($sformatf("bank %0d: the model did not saturate the single entry", b));
+
+      // Pinned: every update answers PINNED, a lookup HIT
+      send(0, OP_INCREMENT, single);
+      wait_quiet();
+      send(1, OP_INSERT, single);
+      wait_quiet();
+      send(0, OP_DECREMENT, single);
+      wait_quiet();
+      send(1, OP_LOOKUP, single);
+      wait_quiet();
+      pinned_expected += 3;
+      hits_expected++;
+
+      // Decrements of the pinned entry back to back, and as a group
+      for (int i = 0; i < 2; i++) begin
+        send(0, OP_DECREMENT, single);
+        send(1, OP_DECREMENT, single);
+      end
+      wait_quiet();
+      send(0, OP_INCREMENT, blocker);
+      send(1, OP_DECREMENT, single);
+      send(0, OP_DECREMENT, single);
+      send(1, OP_DECREMENT, single);
+      send(0, OP_DECREMENT, single);
+      align();
+      wait_quiet();
+      pinned_expected += 8;
+      hits_expected++;
+
+      // A combined group crosses the limit: HIT up to 1048575, then PINNED
+      send(0, OP_INCREMENT, blocker);
+      if (b % 2 == 0) begin
+        for (int m = 0; m < 6; m++)
+          send(m % 2 == 0 ? 1 : 0, opcode, group);
+      end else begin
+        for (int m = 0; m < 6; m++)
+          send(0, opcode, group);
+      end
+      align();
+      wait_quiet();
+      hits_expected += 4;
+      pinned_expected += 3;
+      if (!model.table_ways[b][image_bucket[b]][image_way[b][2]].saturated)
+        fail($sformatf("bank %0d: the model did not saturate the group entry", b));
+
+      // Both pinned entries look up at the limit, and the neighbour as loaded
+      send(0, OP_LOOKUP, single);
+      send(1, OP_LOOKUP, group);
+      send(0, OP_LOOKUP, neighbour);
+      send(1, OP_LOOKUP, blocker);
+      wait_quiet();
+      hits_expected += 4;
+      if (model.count_of(neighbour) != image_count[b][1])
+        fail($sformatf("bank %0d: the model changed the neighbour of the pinned entry", b));
+    end
+
+    if (board.freed != freed_before)
+      fail($sformatf("%0d free commands left during the saturation case", board.freed - freed_before));
+    if (board.status_seen[ST_PINNED] - pinned_before != pinned_expected
+        || board.status_seen[ST_HIT] - hits_before != hits_expected)
+      fail($sformatf("saturation case answered %0d PINNED and %0d HIT, expected %0d and %0d",
+                     board.status_seen[ST_PINNED] - pinned_before, board.status_seen[ST_HIT] - hits_before,
+                     pinned_expected, hits_expected));
+    check_counters();
+    $display("hazards: %0d entries of the memory image, %0d HIT and %0d PINNED answers at the count limit",
+             image_entries, hits_expected, pinned_expected);
   endtask
 
   // Groups of four increments of F with chosen tags, behind an update of G
@@ -1548,6 +1843,7 @@ module refcount_tracker_tb;
   task automatic test_errors();
     logic [FINGERPRINT_BITS-1:0] f;
     logic [FINGERPRINT_BITS-1:0] g;
+    logic [FINGERPRINT_BITS-1:0] damaged [$];
     int tag_bits [8];
     int record_bits [6];
     tag_bits    = '{37, 0, 119, 120, 121, 125, 50, 127};
@@ -1638,13 +1934,14 @@ module refcount_tracker_tb;
         end
     end
 
-    // A double-bit error stays uncorrectable through the bypass and combining
+    // A double-bit error stays uncorrectable through the bypass and combining.
+    // F takes way 1, whose codeword is bits [127:64] of the record word.
     error_bucket++;
     f = error_fingerprint(1 % banks);
     g = error_fingerprint(1 % banks);
     prepare(g, 2);
     prepare(f, 3);
-    arm_injection(1, 1, 1 % banks, 16);
+    arm_injection(1, 1, 1 % banks, 80);
     send(0, OP_INCREMENT, f);
     expect_after_injection();
     for (int i = 0; i < 4; i++) begin
@@ -1663,12 +1960,152 @@ module refcount_tracker_tb;
     every_opcode(f);
     check_counters();
 
+    damaged.push_back(f);
+    carrier_case();
+    for (int b = 0; b < banks; b++)
+      uncorrectable_case(b, b % 2 == 1, damaged);
+
     // A pinned-free check of the error counters across a clear
     reg_write(REG_CLEAR, 32'h1);
     wait_clear_done();
     check_counters();
+    foreach (damaged[i])
+      spaced(OP_LOOKUP, damaged[i], 1);
     every_opcode(f);
     check_counters();
+  endtask
+
+  // With a record injection armed, lookups of three entries, a lookup that
+  // misses and an illegal command of the bank, each alone, answer after 8
+  // cycles and leave the injection armed. The increment that follows takes
+  // it, which a lookup of its fingerprint shows, and the entries looked up
+  // before read clean.
+  task automatic carrier_case();
+    logic [FINGERPRINT_BITS-1:0] read [5];
+    logic [FINGERPRINT_BITS-1:0] carrier;
+    logic [3:0]                  opcodes [5];
+    int                          first_bucket;
+    opcodes = '{OP_LOOKUP, OP_LOOKUP, OP_LOOKUP, OP_LOOKUP, 4'd11};
+    first_bucket = error_bucket + 1;
+    error_bucket += 6;
+
+    for (int b = 0; b < banks; b++) begin
+      foreach (read[i])
+        read[i] = make_fingerprint(b, first_bucket + i);
+      carrier = make_fingerprint(b, first_bucket + 5);
+      for (int i = 0; i < 3; i++)
+        prepare(read[i], 1 + i);
+      prepare(carrier, 2);
+      arm_injection(1, b % 2, b, 10 + 7 * b);
+
+      board.timed.delete();
+      foreach (read[i])
+        board.timed[read[i]] = 1;
+      board.timed_wait  = 0;
+      board.timed_limit = 8;
+      board.timed_case  = $sformatf("bank %0d with a record injection armed", b);
+      foreach (read[i]) begin
+        send(i % 2, opcodes[i], read[i]);
+        wait_quiet();
+        wait_cycles(16);
+      end
+      board.timed.delete();
+      board.timed_limit = 0;
+      if (board.timed_wait != 8)
+        fail($sformatf("bank %0d: lookups with an injection armed answered after %0d cycles, not 8", b, board.timed_wait));
+      reg_check(REG_INJECT);
+
+      send(b % 2, OP_INCREMENT, carrier);
+      expect_after_injection();
+      spaced(OP_LOOKUP, carrier, 1);
+      for (int i = 0; i < 3; i++)
+        spaced(OP_LOOKUP, read[i], 1);
+      check_counters();
+    end
+  endtask
+
+  // A double flip in the codeword of F, made by a write of G, the other way
+  // of the record word. F has a count of 1, so a decrement that missed the
+  // error would free it.
+  task automatic uncorrectable_case(int bank, bit damaged_odd, ref logic [FINGERPRINT_BITS-1:0] damaged [$]);
+    logic [FINGERPRINT_BITS-1:0] f;
+    logic [FINGERPRINT_BITS-1:0] g;
+    logic [FINGERPRINT_BITS-1:0] h;
+    logic [3:0]                  opcodes [3];
+    logic [31:0]                 count;
+    longint                      errors_before;
+    longint                      freed_before;
+    int                          errors_expected;
+    opcodes = '{OP_INCREMENT, OP_INSERT, OP_DECREMENT};
+
+    error_bucket++;
+    f = error_fingerprint(bank);
+    g = error_fingerprint(bank);
+    h = error_fingerprint(bank);
+    if (damaged_odd) begin
+      prepare(g, 3);
+      prepare(f, 1);
+    end else begin
+      prepare(f, 1);
+      prepare(g, 3);
+    end
+    wait_quiet();
+    reg_write(REG_CORRECTED, 32'h0);
+    reg_write(REG_UNCORRECTABLE, 32'h0);
+    errors_before   = board.status_seen[ST_DATA_ERROR];
+    freed_before    = board.freed;
+    errors_expected = 0;
+
+    arm_injection(1, 1, bank, (damaged_odd ? 64 : 0) + 20 + 5 * bank);
+    send(0, OP_INCREMENT, g);
+    expect_after_injection();
+    if ($countones(model.table_ways[bank][error_bucket][damaged_odd ? 1 : 0].flips) != 2)
+      fail($sformatf("bank %0d: the model did not put the double flip into F", bank));
+
+    // Every opcode on F, then the other way's entry, then F again
+    every_opcode(f);
+    spaced(OP_LOOKUP, g, 1);
+    spaced(OP_INCREMENT, g, 1);
+    spaced(OP_DECREMENT, g, 1);
+    every_opcode(f);
+    errors_expected += 8;
+    check_counters();
+
+    // Combined groups of each update opcode behind an update of G
+    foreach (opcodes[i]) begin
+      send(0, OP_INCREMENT, g);
+      send(1, opcodes[i], f);
+      send(0, opcodes[i], f);
+      send(1, opcodes[i], f);
+      send(0, opcodes[i], f);
+      align();
+      wait_quiet();
+      errors_expected += 4;
+    end
+    check_counters();
+
+    // G freed by a decrement group, H inserted into its way beside F
+    count = model.count_of(g);
+    for (int i = 0; i < count; i++)
+      send(i % 2, OP_DECREMENT, g);
+    align();
+    wait_quiet();
+    spaced(OP_INSERT, h, 1);
+    spaced(OP_LOOKUP, h, 1);
+    every_opcode(f);
+    errors_expected += 4;
+
+    reg_read(REG_UNCORRECTABLE, count);
+    if (count != errors_expected || board.status_seen[ST_DATA_ERROR] - errors_before != errors_expected)
+      fail($sformatf("bank %0d: %0d DATA_ERROR answers and UNCORRECTABLE %0d, expected %0d each",
+                     bank, board.status_seen[ST_DATA_ERROR] - errors_before, count, errors_expected));
+    reg_read(REG_CORRECTED, count);
+    if (count != 0)
+      fail($sformatf("bank %0d: CORRECTED counted %0d for a double-bit error", bank, count));
+    if (board.freed - freed_before != 1)
+      fail($sformatf("bank %0d: %0d free commands, expected only that of G", bank, board.freed - freed_before));
+    check_counters();
+    damaged.push_back(f);
   endtask
 
   // ==========================================================================
@@ -2380,7 +2817,15 @@ module refcount_tracker_tb;
     if (test_name == "backpressure")
       age_limit = 6000;
 
+    if ($value$plusargs("memory_image=%s", image_file)) begin
+      image_file = {"tests/cases/", image_file, ".txt"};
+      read_image();
+    end
+
     initial_reset();
+    if (image_file != "" && $realtime >= image_load_ns)
+      fail($sformatf("the table clear after reset ended at %0.1f ns, after the memory image was loaded at %0.1f ns",
+                     $realtime, image_load_ns));
     reg_read(REG_ID, id);
     banks = int'(id[23:16]);
     if (banks < 1 || banks > MAX_BANKS) begin

@@ -33,7 +33,7 @@ fi
 runs=(
   "+test=workload"
   "+test=latency"
-  "+test=hazards"
+  "+test=hazards +memory_image=saturated_entries"
   "+test=hotspot"
   "+test=errors"
   "+test=backpressure"
