@@ -23,6 +23,7 @@ include tools/simulation.mk
 include tools/checks.mk
 include tools/grid.mk
 include tools/eco.mk
+include tools/mutant_proofs.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
