@@ -43,6 +43,63 @@ bench-verilator:
 	bash tb/run.sh
 
 # ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+PROOF_CASES  := tests/cases/mutants
+PROOF_SCRIPT := scripts/mutant_proofs/prove.sh
+PROOF_RAM    := --replace rtl/sram_256x128.sv $(PROOF_CASES)/sram_256x128_written_data.sv
+PROOF_CPUS   ?= 4-6
+PROOF_WALL_S ?= 1200
+PROOF_NAMES  := conflict-tag0-combine issue-inject secded-single
+
+export PROOF_CPUS PROOF_WALL_S
+
+.PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-fault-bank \
+        mutant-proofs-fault-bank-bmc $(addprefix mutant-proofs-,$(PROOF_NAMES))
+
+mutant-proofs-conflict-tag0-combine:
+	bash $(PROOF_SCRIPT) conflict-tag0-combine $(PROOF_CASES)/conflict_tag0_combine_stuck_0.patch \
+	  conflict_queue_in_bank $(PROOF_CASES)/conflict_queue_in_bank.sv
+
+# Registers that may differ in the bank proofs, and the invariants that bound them
+PROOF_INJECT_APART := --apart u_issue.issue_stage --apart u_decode.read_stage \
+                      --apart u_decode.decode_inject --apart u_update.modify_inject
+PROOF_SECDED_APART := --apart u_decode.decode_view --apart u_update.modify_view \
+                      --apart u_update.history_view
+PROOF_BANK_ENGINE  := --engine "abc scorr; pdr -l --keep-going"
+
+mutant-proofs-issue-inject:
+	bash $(PROOF_SCRIPT) issue-inject $(PROOF_CASES)/issue_inject_update_stuck_1.patch bank $(PROOF_RAM) \
+	  $(PROOF_INJECT_APART) $(PROOF_BANK_ENGINE) $(PROOF_CASES)/issue_inject_invariants.sv
+
+mutant-proofs-secded-single:
+	bash $(PROOF_SCRIPT) secded-single $(PROOF_CASES)/secded_correct_single_stuck_1.patch bank $(PROOF_RAM) \
+	  $(PROOF_SECDED_APART) $(PROOF_BANK_ENGINE) $(PROOF_CASES)/secded_single_invariants.sv
+
+# Expected to fail with a counterexample, because this patch does change an output
+mutant-proofs-fault:
+	bash $(PROOF_SCRIPT) fault $(PROOF_CASES)/conflict_tag0_enable_stuck_1.patch \
+	  conflict_queue_in_bank $(PROOF_CASES)/conflict_queue_in_bank.sv
+
+# Expected to fail, because saturation no longer pins the count
+mutant-proofs-fault-bank:
+	bash $(PROOF_SCRIPT) fault-bank $(PROOF_CASES)/update_reaches_max_stuck_0.patch bank $(PROOF_RAM) \
+	  $(PROOF_SECDED_APART) $(PROOF_BANK_ENGINE) $(PROOF_CASES)/secded_single_invariants.sv
+
+# The same miter in a bounded check, which fails with a counterexample
+mutant-proofs-fault-bank-bmc:
+	bash $(PROOF_SCRIPT) fault-bank-bmc $(PROOF_CASES)/update_reaches_max_stuck_0.patch bank $(PROOF_RAM) \
+	  $(PROOF_SECDED_APART) --bmc 10 $(PROOF_CASES)/secded_single_invariants.sv
+
+mutant-proofs:
+	@status=0; \
+	for name in $(PROOF_NAMES); do \
+	  $(MAKE) --no-print-directory mutant-proofs-$$name || { echo "mutant-proofs: $$name not proved"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks of the final layout
 # ----------------------------------------------------------------------------
 
@@ -62,7 +119,7 @@ early: $(BUILD)/flow/3_place.def
 # needs from a clean checkout and fits in six hours at 8 cores. make signoff
 # runs the parts one after the other: side by side, each sign-off process
 # held over 20 GB and a 47 GB machine ran out of memory.
-OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck
+OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck mutant-proofs
 ECO_SIGNOFF   := signoff/$(TOP)_eco.toml
 SIGNOFF_CORES ?= 8
 
