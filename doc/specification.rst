@@ -982,22 +982,27 @@ table and described in *Reference-count tracker: verification*.
    Run            Shows
    ============== ===========================================================
    workload       Sustained rate
-   latency        Latency without bank contention
-   hazards        Hazard rules, bypasses, combining, credit hold for groups
+   latency        Latency without bank contention, latency beside a bucket
+                  whose held commands drain
+   hazards        Saturated and pinned counts from a memory image, hazard
+                  rules, bypasses, combining, credit hold for groups
    hotspot        Rate with one hot fingerprint
-   errors         Parity, SEC-DED, injection, counters, flagged bypass
+   errors         Parity, SEC-DED, injection and its carrier, counters,
+                  flagged bypass, state left by an uncorrectable record
    backpressure   Ready held low on the response and free ports, decrement
                   storm
    clear          Table clear in mid-traffic
    registers      Register map and illegal accesses
    resets         Each reset alone and together, at minimum length, in each
                   cycle of a register transfer, first access after release
-   saturation     Saturated and pinned counts
+   saturation     Counts taken to the limit by increments alone, outside
+                  the sign-off list (about a minute)
    random         Random commands against the reference model
    ============== ===========================================================
 
 Runs on netlists start from random and all-ones memory contents, which the
-table clear after reset must hide from the responses and counters.
+table clear after reset must hide from the responses and counters. The
+hazards run loads its memory image after that clear.
 
 10.3 Sign-off
 -------------

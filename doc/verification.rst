@@ -742,11 +742,10 @@ cycle takes about a third of that. The hotspot rate is set by the record
 port of the hot bank, as the specification (section 2.3) derives from the
 stall counters. It has no locked limit, so the run passes.
 
-The sign-off command's gate-level check (``--only gatesim``) passed all
-twelve runs on the synthesized and the final netlist, each from three
-random starts and from all ones, in both configurations: the base
-(``signoff/refcount_tracker.toml``, 24 of 24 items in 783 s) and the
-revision (``signoff/refcount_tracker_eco.toml``, 24 of 24 in 764 s), with
+The sign-off command's gate-level check passed all twelve runs on the
+synthesized and the final netlist, each from three random starts and from
+all ones, in both configurations: the base (run ``rec_base``, 24 of 24
+items in 926 s) and the revision (run ``rec_eco``, 24 of 24 in 965 s), with
 the memory image, the draining bucket and the added error cases in the
 bench. In every netlist run the hazards run loaded the image into the
 macros of the flattened netlist and gave the 108 HIT and 84 PINNED answers
@@ -783,17 +782,19 @@ reported are given in the next table.
                                                               then missed
    ============================================ ============= ================================================
 
-The sign-off command's coverage check of 2026-12-26 (run ``mutants``, with
-the memory image) passed with 100% of lines (666 of 666) and 100% of
-branches (260 of 260). The check of 2026-12-24 had left the saturation
+The sign-off command's coverage check of 2026-12-26 (runs ``rec_base`` and
+``rec_eco``, the function checks of both configurations on commit
+``6d5b111``, with the memory image) passed with 100% of lines (666 of 666)
+and 100% of branches (260 of 260). The check of 2026-12-24 had left the saturation
 branches of the modify stage, which no run of the sign-off list reached
 then.
 
-The latest mutant check, of 2026-12-26 on the bench with the memory image,
-the draining bucket and the added error cases (run ``mutants``,
-``--only design,bench,coverage,mutants`` of ``signoff/refcount_tracker.toml``),
-caught 29 of the 30 mutants drawn over all modules, against a bar of 26,
-and 18 of the 20 drawn in control logic, against 14, in 580 s. One mutant
+The latest mutant checks, of 2026-12-26 on the bench with the memory image,
+the draining bucket and the added error cases (runs ``rec_base`` and
+``rec_eco``, ``--only lock,design,bench,gatesim,coverage,mutants --record``
+of each configuration on commit ``6d5b111``), each caught 29 of the 30
+mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn
+in control logic, against 14, in about 1,225 s at 4 cores. One mutant
 of the first draw changed only a clock gate's test pin and was set aside
 and redrawn. The draw is the same as that of the earlier runs
 ``signoff_mut_v`` and ``mut_tb``, which caught 27 and 17, and 27 and 16,
@@ -826,26 +827,492 @@ first check caught eight more, as the next table shows.
    control draw)
    ============================================== =================================================
 
-The three survivors of both draws in run ``mutants`` are listed in the next
-table.
+The three survivors of both draws in runs ``rec_base`` and ``rec_eco`` are
+listed in the next table. Each is proved to change no output of the bank
+(section 3.1), but the sign-off command's own proof does not finish on a
+design of this size, so its check still counts them as survivors.
 
 .. table:: Surviving mutants
 
    ============================================== =================================================
    Mutant                                         Why no run fails
    ============================================== =================================================
-   Single-error select stuck at 1 in the SEC-DED  Changes data only where the answer is already
-   correction (mutant 18, bank 1)                 DATA_ERROR
-   Injection flag set on every command issued     A lookup issued while an injection is armed is
-   while armed (mutant 103, bank 1, control draw) treated as a carrier. It writes nothing, so it
-                                                  only holds later commands of its bucket in the
-                                                  conflict queue for a few cycles. The lookups of
-                                                  the carrier case (section 2.5) still answer
-                                                  within 8 cycles and leave the injection armed
-   Combine enable of member 0 in conflict queue   A combine never writes member 0, so the term is
-   entry 0 stuck at 0 (mutant 106, bank 0,        always 0, but the check's proof did not finish
-   control draw)
+   Single-error select stuck at 1 in the SEC-DED  It changes the record of the matching way only
+   correction (mutant 18, bank 1)                 for a double error, where the bank answers
+                                                  DATA_ERROR and writes nothing, or for a miss,
+                                                  which never reads the record. Proved to change
+                                                  no output
+   Injection flag set on every command issued     The flag of a lookup or an illegal command is
+   while armed (mutant 103, bank 1, control draw) never read, because issue reads it only for an
+                                                  update in flight and the memory port only with
+                                                  a write. The lookups of the carrier case
+                                                  (section 2.5) answer within 8 cycles and leave
+                                                  the injection armed with or without it. Proved
+                                                  to change no output
+   Combine enable of member 0 in conflict queue   A combine never meets an entry with no member,
+   entry 0 stuck at 0 (mutant 106, bank 0,        because the bank combines only into an entry of
+   control draw)                                  1 to 3 members. Proved to change no output
    ============================================== =================================================
+
+3.1 Proofs of surviving mutants
+-------------------------------
+
+Each of the three survivors of the mutant check is compared with the frozen
+RTL by an unbounded model check with open tools. The equivalence tool gave
+no answer on these three comparisons (section 3.2), so open tools stand in
+for this step. Yosys, with its SystemVerilog
+front end ``read_slang``, builds one flat model of each design, and
+SymbiYosys runs ABC's property-directed reachability (engine ``abc pdr``) on
+a miter of the two. The mutated copy is made from the mutant's patch in
+``tests/cases/mutants/`` under ``build/mutant_proofs_open/NAME/``, so the RTL
+itself is never changed. The two proofs on ``bank`` also carry helper
+invariants, which are asserted and proved with the outputs, and run ABC's
+signal correspondence (``scorr``) before PDR (3.1.3). A proof
+counts only when the engine returns PASS. A bounded run, a timeout or an
+unknown answer leaves the mutant open.
+
+3.1.1 Formulation
+~~~~~~~~~~~~~~~~~
+
+The miter contains the frozen design and the mutated copy, and both take
+the same value on every input in every cycle. It asserts that every output
+of the two designs is equal in every cycle. Each side is prepared
+identically by ``scripts/mutant_proofs/prepare.tcl``, in the following steps.
+
+#. ``scan_en`` is removed from the ports and tied to 0, as the sign-off
+   command holds it in its own proof. With ``scan_en`` high every clock gate
+   is open, and the pipeline registers load without a command.
+#. The design is flattened with the behavioural model of the clock gate
+   (``sim/ICGx1_ASAP7_75t_R.sv``). ``formalff -declockgate`` then replaces
+   each gated register by a register on ``clk`` whose load enable is the
+   gate's enable. The gate latches its enable while the clock is low, so the
+   two forms load in the same cycles. The proof checks that no latch remains
+   and that every register is clocked by ``clk``.
+#. Undefined values that the front end adds for array reads out of range
+   are resolved to the in-range read (``opt_expr -mux_undef``), as synthesis
+   does. No undefined constant remains after this step.
+#. Every register starts at zero (``setundef -zero -init``), which is the
+   start of the sign-off command's own proof. ``rst`` is an ordinary input,
+   so reset can be asserted in any cycle or never. The script writes the
+   side as AIGER and fails if any latch has another initial value.
+#. Every macro (``fakeram_256x128``) is a black box that
+   ``expose -evert`` removes. Its read data (``rd_out``) becomes an input of
+   the side, and its pins ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``
+   become outputs. The miter thus gives both copies of a macro one shared
+   read value in every cycle, and compares the four pins as outputs. The
+   macro clock pin is tied off before the clock gates are converted, because
+   it is the clock gated by ``ce_in``, and ``ce_in`` is compared.
+
+The cut is sound for the following reason. A macro stores a word only when
+``ce_in`` and ``we_in`` are high, and its read data depends only on its
+stored words and its pins. While the pins of both copies of a macro are
+equal in every cycle, the two memories hold the same words, so the real read
+data of both copies is equal too. A shared free input allows that value and
+every other value, so a proof under free read data also holds with the real
+macros. The pins are compared in every cycle from the first, so the
+argument carries over by induction on the cycle.
+
+On ``bank`` the macro wrapper is replaced in both designs by
+``tests/cases/mutants/sram_256x128_written_data.sv``. It drives ``wd_in``
+with zero whenever ``write`` is low and leaves every other pin as it is, so
+the write data is compared only while it is written. The macro ignores
+``wd_in`` without ``we_in``, so the soundness argument above still holds.
+
+The only constraint in the model is the one that SymbiYosys adds for a
+design with one clock, which holds the ``clk`` input low before each edge.
+After the conversion ``clk`` drives no logic as data, so this constraint
+removes no behaviour.
+
+3.1.2 Claim of each proof
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The claims are listed in the table below. In every case the inputs are
+free in every cycle, ``scan_en`` is 0 and every register starts at zero.
+
+.. table:: Claims of the mutant proofs
+
+   ============================= ============================ ==================================================
+   Mutant                        Design compared              Equal in every cycle
+   ============================= ============================ ==================================================
+   106: combine enable of member ``conflict_queue_in_bank``   Every output of the conflict queue
+   0 in conflict queue entry 0
+   stuck at 0
+   103: injection flag set on    ``bank``, write data masked  Every output of the bank, and ``ce_in``,
+   every command issued while                                 ``we_in``, ``addr_in`` and written ``wd_in`` of
+   armed                                                      each of the six macros
+   18: single-error select stuck ``bank``, write data masked  The same as for mutant 103
+   at 1 in the SEC-DED
+   correction
+   ============================= ============================ ==================================================
+
+``conflict_queue_in_bank`` (``tests/cases/mutants/``) contains the queue and
+passes it ``combine && combine_ok``, ``append && !full && !(combine &&
+combine_ok)`` and ``pop && head_valid``, with every other input and output
+unchanged. ``bank_issue`` drives the queue only inside these masks, so every
+behaviour of the queue in the bank is a behaviour of the module, and a pass
+on the module shows that mutant 106 changes no output of the bank either.
+On the queue alone, with free write inputs, the mutant is not equivalent: an
+append followed by seven combines wraps the member count of an entry to 0,
+and the next combine then loads member 0 in the frozen RTL only.
+
+3.1.3 Helper invariants on the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In both bank miters a mutant changes a few pipeline registers, and the
+change must never reach an output. Output equality alone is not inductive,
+because in an arbitrary state those registers are free. Each bank proof
+therefore proves a stronger property, whose parts are listed below. Every
+part is an assertion of the miter, and no invariant is assumed.
+
+#. Every register of the bank, other than those named with ``--apart``, is
+   an output, so the miter proves it equal in both designs in every cycle.
+   ``prepare.tcl`` finds the registers by query after the clock gates are
+   converted, and fails if a named register does not exist.
+#. Each register named with ``--apart`` is compared through a canonical
+   copy (``proof_state``), in which the bits that may differ are cleared
+   wherever they cannot take effect. A checker module computes this copy
+   and is bound into the RTL module with ``bind``. It only reads the
+   design, so the behaviour of each design is unchanged.
+#. Relations within one design are immediate assertions in a bound
+   checker. They are proved in both designs.
+
+The invariants for mutant 103 are given in the table below. The mutant sets
+the injection flag of the issue register for a command that is not an
+update, and the flag travels with its command to the modify register.
+
+.. table:: Invariants of the proof of mutant 103
+
+   ========================== ==================================================
+   Register                   Equal in both designs
+   ========================== ==================================================
+   ``u_issue.issue_stage``    Every field, with ``inject`` kept only for an
+                              update (insert, increment or decrement)
+   ``u_decode.read_stage``    The same as for the issue register
+   ``u_decode.decode_inject`` ``decode_inject`` kept only when
+                              ``decode_group.opcode`` is an update
+   ``u_update.modify_inject`` ``modify_inject`` kept only with
+                              ``modify_write_record`` or ``modify_write_tag``
+   Every other register       The whole register
+   ========================== ==================================================
+
+These relations are inductive for the following reason. The flag of the
+issue and read registers is read only under ``update_1`` and ``update_2``,
+which test the opcode of the same register. The decode register passes the
+flag to the modify register with a write only for an update, because
+``write_record`` needs an update and ``write_tag`` needs an insert or a
+decrement. The memory port applies an injection only with a record or tag
+write of the modify register.
+
+The invariants for mutant 18 are given in the table below. The mutant
+changes the corrected record of the matching way only when the overall
+parity is even and the syndrome is not zero, which is a double error. The
+record then enters the view of the decode register with ``uncorrectable``
+set on a hit, or as a miss.
+
+.. table:: Invariants of the proof of mutant 18
+
+   ============================== ================================================
+   Register                       Equal in both designs
+   ============================== ================================================
+   ``u_decode.decode_view``       Every field, with ``record`` kept only when
+                                  ``hit`` is set and ``uncorrectable`` is clear
+   ``u_update.modify_view``       Every field, with ``record`` kept when ``hit``
+                                  is set and ``uncorrectable`` is clear, or when
+                                  ``modify_write_record`` is set
+   ``u_update.history_view``      The same as for the decode register
+   Every other register           The whole register
+   ============================== ================================================
+
+Three relations within one design are also asserted. ``decode_source`` has
+at most one bit set, and ``from_modify`` and ``from_history`` are never both
+set in the read register or in the issue register. The bypass select ORs
+the three views, so without these relations two sources could mix a record
+that may differ into a usable one. With them, the record of the selected
+view is read only on a hit without an uncorrectable error, in the response
+words, the count update and the free command. A miss leaves the record
+unchanged or replaces all of it on an insert, and a record write needs a
+hit without an error or an insert, so the written data is equal.
+
+The miter with these outputs is solved by ABC's signal correspondence
+(``scorr``) followed by PDR. ``scorr`` proves the candidate equivalences of
+registers and internal nodes together by induction, and merges only those
+that it proves, so it preserves the property. The canonical copies add the
+internal nodes that the induction needs. Without them ``scorr`` merged
+almost nothing (3.1.5). PDR alone, with the added outputs but without
+``scorr``, was still in frame 6 on mutant 103 at its limit of 1,200 s,
+because its SAT queries must show two unshared copies of the SEC-DED and
+compare logic equal. The engine runs PDR with one result per
+output (``--keep-going``), because PDR reports a network that ``scorr`` has
+reduced to a constant as undecided.
+
+3.1.4 Commands
+~~~~~~~~~~~~~~
+
+Each proof has its own target, as the table below shows. Every target runs
+``scripts/mutant_proofs/prove.sh`` on CPUs 4 to 6 (``PROOF_CPUS``) with a
+wall limit of 1,200 s for the engine (``PROOF_WALL_S``), and passes only on
+PASS. ``make mutant-proofs`` runs the three proofs and fails unless
+each of them passes. The bank targets name the registers that may differ
+with ``--apart``, add the invariant file of the mutant from
+``tests/cases/mutants/`` to both designs, and select the engine
+``abc scorr; pdr -l --keep-going``. The option ``-l`` of the engine turns
+off the localization abstraction that SymbiYosys adds to PDR, because the
+property already covers every register.
+
+.. table:: Targets of the mutant proofs
+
+   ============================= ====================================================
+   Mutant                        Target
+   ============================= ====================================================
+   106                           ``make mutant-proofs-conflict-tag0-combine``
+   103                           ``make mutant-proofs-issue-inject``
+   18                            ``make mutant-proofs-secded-single``
+   Fault in the queue            ``make mutant-proofs-fault``
+   (must fail)
+   Fault in the bank             ``make mutant-proofs-fault-bank``
+   (must fail)
+   Fault in the bank, bounded    ``make mutant-proofs-fault-bank-bmc``
+   (must fail)
+   ============================= ====================================================
+
+``make mutant-proofs-fault`` applies
+``conflict_tag0_enable_stuck_1.patch``, which holds the same enable at 1,
+inside ``conflict_queue_in_bank``. This patch changes ``head_group``, so the
+target must fail with a counterexample. It shows that neither the masks of
+the module nor the preparation of the sides hides a fault of the queue.
+
+``make mutant-proofs-fault-bank`` applies
+``update_reaches_max_stuck_0.patch``, which holds the saturation compare of
+``bank_update`` at 0, and runs it exactly as the proof of mutant 18, with
+the same registers apart and the same invariant file. A count then wraps
+past ``COUNT_MAX`` instead of saturating, which changes the response and the
+written record, so the target must not pass.
+``make mutant-proofs-fault-bank-bmc`` runs the same miter as a bounded
+check of 10 cycles (``--bmc 10``) to show the counterexample.
+
+3.1.5 Results
+~~~~~~~~~~~~~
+
+The results are given in the table below, from ``make mutant-proofs`` (9 min
+25 s in all, CPUs 0 to 3) and the three fault targets (CPUs 4 to 6) on the
+files of release 1.0.1, with one engine thread each. The unbounded run of
+the fault in the bank (902 s) was made once, on the same files, before
+them.
+The wall time is that of SymbiYosys, including the model build (about 20 s
+on the bank). Preparing both sides took a further 4 s for the conflict queue
+and about 15 s for the bank.
+
+.. table:: Results of the mutant proofs
+
+   ================= ============================ ================================= ===================
+   Mutant            Model (registers, both       Result                            Wall time
+                     sides, added outputs)
+   ================= ============================ ================================= ===================
+   106               1,915 and 1,915              Proved (PASS)                     276 s
+   103               5,209 and 5,209, with 126    Proved (PASS). ``scorr`` merged   98 s
+                     register and 4 invariant     every register pair and reduced
+                     outputs                      the miter to a constant
+   18                5,209 and 5,209, with 127    Proved (PASS). The six            145 s
+                     register and 3 invariant     assertions of the one-hot
+                     outputs                      relations were solved by
+                                                  ``scorr``, and PDR converged on
+                                                  the output miter
+   Fault in the      1,915 and 1,915              Counterexample at step 1, in a    4 s
+   queue                                          tag bit of ``head_group`` while
+                                                  the queue is empty, as expected
+   Fault in the      5,209 and 5,209, with 127    Failed. PDR wrote a               902 s (limit 900 s)
+   bank              register and 3 invariant     counterexample of the output
+                     outputs                      miter at step 6 after 876 s, and
+                                                  the run ended at the limit with
+                                                  status TIMEOUT
+   Fault in the      The same miter               Counterexample at step 6 (ABC     52 s
+   bank, bounded                                  ``bmc3``, depth 10). The record
+                                                  of ``modify_view`` and the
+                                                  written data of ``u_record0``
+                                                  differ, as expected
+   ================= ============================ ================================= ===================
+
+Mutants 106, 103 and 18 are therefore proved to change no output of the
+bank. The sign-off command's mutant check still counts them as survivors,
+because its own proof does not finish on a design of this size.
+
+Earlier attempts without the helper invariants are kept here for
+reference. PDR on the plain bank miters stopped at the limit of 1,200 s in
+frame 5, with no counterexample, for both mutants. ``scorr`` on the same
+miters merged only 22 of 10,419 registers, because in its induction step the
+differing registers are free and disturb the control logic, while on a
+miter of the frozen bank with itself it merged every register pair in 72 s.
+A bounded check (ABC ``bmc3``) of the mutant 103 miter found no difference
+in the first 8 cycles, which is not a proof.
+
+The proof of the bank fault fails, as it must. ``scorr`` merges little in
+a miter that really differs, so PDR works on about 10,000 registers and
+reached the counterexample in frame 6 only shortly before the limit. An
+earlier run without ``--keep-going`` stopped at the limit in frame 6 with no
+counterexample. The bounded check of the same strengthened miter
+(SymbiYosys mode ``bmc``, ABC ``bmc3``) finds the difference at step 6 in
+under a minute. Both traces are real runs from reset, and show that the
+added outputs and assertions do not hide a difference that reaches the
+write port of a record macro. A bounded run never proves a mutant:
+``prove.sh`` fails in mode ``bmc`` whatever the engine returns.
+
+``make mutant-proofs`` with the final scripts, on CPUs 0 to 2, proved
+mutant 106 in 265 s, 103 in 94 s and 18 in 121 s, and exited with status 0
+after about 8.5 minutes.
+
+3.2 The equivalence tool on the same mutants
+--------------------------------------------
+
+Three survivors of the mutant check are believed to change no output of the
+bank. Each is compared with the frozen RTL by the equivalence tool, on a copy
+of the RTL that its patch in ``tests/cases/mutants/`` changes. The RTL itself
+is never changed. Only exit status 0 is a proof. Status 2 means that the tool
+gave no answer, and such a proof stays open.
+
+3.2.1 Common settings
+~~~~~~~~~~~~~~~~~~~~~
+
+Every proof compares outputs only, with registers free, from a reset of one
+cycle (``rst`` is synchronous) and under any inputs in every later cycle.
+Registers that no reset sets power up alike in both designs, which includes
+the start of zeros that the mutant check's own proof takes. ``scan_en`` is held
+at 0, because with it high every clock gate is open and the pipeline
+registers load without a command. The six macros of the bank are black boxes
+compared at their pins, so any read data is allowed in every cycle. A first
+job of each target proves the bit-level form of the mutated copy against its
+own RTL before the second compares it with the frozen RTL.
+
+3.2.2 Conflict queue in the environment of the bank (mutant 106)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 106 cannot be proved on ``bank_conflict_queue`` alone, because the
+queue takes ``combine`` as a free input there. An append followed by seven
+combines into the same entry wraps its 3-bit member count from 1 back to 0,
+and the next combine then loads member 0 in the frozen RTL but not in the
+mutant (``make mutant-equivalence-conflict-alone`` fails in 1 s at ``head_group``).
+
+In the bank, the queue's writes are driven by issue, and three rules hold in
+every cycle. The queue's ports are wired to these signals in ``bank.sv``
+(``.head_valid (conflict_valid)``, ``.pop (conflict_pop)``,
+``.append (conflict_append)``, ``.combine (conflict_combine)``,
+``.combine_ok (conflict_combine_ok)`` and ``.full (conflict_full)``), and
+``bank_issue.sv`` drives them as follows:
+
+.. code-block:: systemverilog
+
+   assign head_issue     = conflict_valid
+                        && !hold
+                        ...
+   assign conflict_combine = queue_to_conflict
+                          && rule_queue
+                          && conflict_combine_ok
+                          && !(head_may_issue && conflict_combine_at_head);
+   assign conflict_append  = queue_to_conflict
+                          && !conflict_combine
+                          && !conflict_full;
+   assign conflict_pop     = head_issue;
+
+So a combine implies ``combine_ok``, an append implies ``!full`` and no
+combine, and a pop implies ``head_valid``. The proof-only module
+``conflict_queue_in_bank`` contains the queue and passes it
+``combine && combine_ok``, ``append && !full && !(combine && combine_ok)``
+and ``pop && head_valid``. Every other input goes straight through, and
+every output of the queue is an output of the module. For any sequence of
+queue inputs that the bank can make, the masks change nothing, so every
+behaviour of the queue inside the bank is a behaviour of the module. The
+proof compares the module around the frozen queue with the module around the
+mutated queue. A pass would show that the mutant changes no output of the
+queue inside the bank, and so no output of the bank.
+
+The rule that the proof needs is that a combine never meets a member count
+of 0. ``combine_ok`` admits a combine only while ``last_members`` is below 4,
+and ``last_members`` equals the member count of the youngest entry from the
+first append after reset on. The tool must find that relation between the
+registers itself, and it did not.
+
+3.2.3 Write data judged only when written (mutant 18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record macro stores ``wd_in`` only when ``ce_in`` and ``we_in`` are both
+high at its clock edge, and ignores it otherwise. A proof-only copy of the
+macro wrapper, ``sram_256x128_written_data.sv``, drives ``wd_in`` with
+``write ? write_data : '0`` and leaves every other pin as it is. It replaces
+``rtl/sram_256x128.sv`` in both designs. The claim of this proof is
+therefore that every output of the bank, and every macro pin that a macro
+reads (clock, ``ce_in``, ``we_in``, ``addr_in``, and ``wd_in`` whenever
+``we_in`` is high), is equal in every cycle.
+
+Without the masking the tool found a difference at ``wd_in`` of record macro
+0 while that macro did not write, in the following input sequence.
+
+#. Cycle 0: ``rst`` is high.
+#. Cycle 1: both command lanes are valid, with opcodes that are not legal.
+#. Cycle 4: the two commands are in the read register, and the read data of
+   record macro 0 holds a codeword with even overall parity and a non-zero
+   syndrome, which is a double error. The mutant inverts the data bit that
+   the syndrome names.
+#. Cycle 6: the modify register holds the changed record, and the write data
+   pins of record macro 0 differ while ``we_in`` is low.
+
+The answer is ILLEGAL for an illegal command and DATA_ERROR for a hit with a
+double error, and neither writes the record. With the masking, the proof
+needs the rule that a record changed by the mutant is never marked as a hit
+without a double error, in the modify and history registers as well as in
+the decode register, and the tool did not find it.
+
+3.2.4 Injection flag (mutant 103)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant sets the injection flag of the issue register for lookups and
+illegal commands as well as for updates. Every use of the flag is qualified by
+the opcode of the same pipeline stage. Issue reads it only together with
+``update_1`` or ``update_2``, which need an update opcode, and the memory port
+applies the injection only with ``writes_record`` or ``writes_tag``, which
+only updates set. The proof runs on the bank with the masked macro wrapper of
+section 3.2.3, so its claim is the same as there.
+
+A split into two proofs was considered. A second mutated copy that clears
+the flag before the memory port for commands that do not write is equal to
+the mutant by logic alone, but its comparison with the frozen RTL still needs
+the same relation between the flags of the issue, read, decode and modify
+registers and their opcodes. The split therefore makes nothing easier, and
+it was not run.
+
+3.2.5 Results
+~~~~~~~~~~~~~
+
+The results are given in the table below. All jobs ran on CPUs 4 to 7 with 4
+threads. The wall budget of each job is given with its result
+(``MUTANT_BUDGET_S``, 480 s by default).
+
+.. table:: Proofs of surviving mutants with the equivalence tool
+
+   ============================ ============================================================ ===========================
+   Mutant, design compared      Command                                                      Result
+   ============================ ============================================================ ===========================
+   106, the queue in the        ``make mutant-equivalence-conflict-tag0-combine``            Exit 2 after 412 s (budget
+   bank's environment                                                                        600 s), no relation found
+   18, ``bank``, write data     ``make mutant-equivalence-secded-single``                    Exit 2 after 481 s (budget
+   masked                                                                                    600 s), no relation found
+   103, ``bank``, write data    ``make mutant-equivalence-issue-inject``                     Exit 2 after 1,036 s
+   masked                                                                                    (budget 1,500 s), no
+                                                                                             relation found
+   ============================ ============================================================ ===========================
+
+The first job passed in 0 s to 2 s for every mutant. ``make
+mutant-equivalence-fault`` runs the same jobs on entry 0's member-0 enable stuck
+at 1, inside ``conflict_queue_in_bank``, and must fail. It failed in 5 s
+with a difference at ``head_group``, which shows that the masks of the
+module do not hide a fault of the queue.
+
+A run of ``make mutant-equivalence`` from an empty build folder, with the default
+budget of 480 s, took 1,139 s and exited with status 2 (make's status for a
+failed target). The three comparisons with the frozen RTL ended with exit 2
+after 328 s (mutant 106), 397 s (mutant 103) and 392 s (mutant 18), with no
+relation found, so none of the three was proved with this tool. The
+proofs of section 3.1 stand in for it. The equivalence tool's hint format
+is not documented on this machine, so the invariants of section 3.1.3 were
+not given to it.
 
 4. Limits of the testbench
 ==========================

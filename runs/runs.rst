@@ -63,6 +63,13 @@ run's within its tolerance; the revision's, on commit ``238cb9d``, gives
 SIGNOFF PASS too, with its recording run's figures. Release 1.0 is commit
 ``238cb9d``.
 
+The function checks of release 1.0.1 (``--only
+lock,design,bench,gatesim,coverage,mutants --record`` on both
+configurations, commit ``6d5b111``) and the first run of ``make
+signoff-base`` from a clean checkout are recorded in *Release 1.0.1:
+testbench additions and function checks*. They recorded the same two bench
+figures as before, so ``runs/signoff.csv`` is unchanged.
+
 Run 004 is the first with a whole sign-off run. Its sign-off slacks are
 +8.1 ps for setup and +10.4 ps for hold, and its static drop is 3.08% on VDD
 and 3.09% on VSS.
