@@ -118,14 +118,14 @@ the response of its decrement, so its tag may already have been reused.
 
 Both ports sustain one command a cycle each while the commands spread over
 the banks and at most one count reaches zero per cycle. A response or free
-port held not ready stops command acceptance after a few cycles, and nothing
-is lost.
+port held not ready stops command acceptance once the queues behind it are
+full (a few tens of cycles at full rate), and nothing is lost.
 
 7. Register programming
 =======================
 
 The registers are at the offsets in the interface, section 5, and every
-access takes about 8 hclk cycles of wait states. No programming is needed
+access takes about 5 hclk cycles of wait states. No programming is needed
 after reset. ENABLE resets to 0x0000_0007, which enables both command ports
 and the scrub after a corrected lookup.
 

@@ -266,12 +266,15 @@ The AHB-Lite slave accepts 32-bit accesses only. An access with ``ahb_hsize``
 other than 3'b010, with ``ahb_haddr[1:0]`` not zero, or to an address not in
 the table below, completes with the two-cycle ERROR response and changes
 nothing. Every access crosses to the core clock domain, so it takes wait
-states (about 8 hclk cycles). A write has taken effect in the core domain
+states (about 5 hclk cycles). A write has taken effect in the core domain
 before its transfer completes. Writes to read-only fields are ignored.
 
-The registers are listed in the next table. RO fields are read-only, RW
-fields read back what was written, and RC fields are counters that any write
-clears.
+The registers are listed in the next table. RO fields are read-only, RW fields
+read back what was written, and RC fields are counters that any write clears.
+The SC (self-clearing) field CLEAR[0] starts a table clear on a write of 1, a
+write of 0 to it has no effect, and it reads 1 from the write until ready
+rises again. Bits that the table does not name read as 0, and writes to them
+are ignored.
 
 .. table:: Register map
 
@@ -281,7 +284,7 @@ clears.
    0x000   ID             RO   0x5206_0100 [31:24] 0x52, [23:16] BANKS, [15:0] version 0x0100
    0x004   ENABLE         RW   0x0000_0007 [0] command port 0, [1] command port 1, [2] scrub after a
                                            corrected lookup
-   0x008   CLEAR          RW   0x0000_0000 Write 1 to [0] to start a table clear. [0] reads 1 while a
+   0x008   CLEAR          SC   0x0000_0000 Write 1 to [0] to start a table clear. [0] reads 1 while a
                                            clear runs
    0x00C   INJECT         RW   0x0000_0000 [0] arm, [1] kind (0 tag, 1 record), [2] double, [6:4] bank,
                                            [14:8] bit
@@ -297,21 +300,24 @@ ENABLE. A command port whose enable is 0 holds ``cmdN_ready`` low, from at
 most two core cycles after the write completes. Commands already accepted
 complete.
 
-CLEAR. A write of 1 holds both ``cmdN_ready`` low, waits until every bank has
-answered every accepted command and passed on its free commands, then writes
-every bucket of every bank invalid, and raises ready again. It takes about 260
-core cycles after the banks drain, and not more than 300. Commands accepted
-before ready fell execute before the clear. The drain waits for the response
-and free ports to take what is queued. [0] also reads 1 during the clear that
-follows a core reset. A write of 1 while a clear runs has no further
-effect.
+CLEAR. A write of 1 holds both ``cmdN_ready`` low, from at most two core
+cycles after the write completes, waits until every bank has answered every
+accepted command and passed on its free commands, then writes every bucket of
+every bank invalid, and raises ready again. The clear leaves the registers and
+the error counters unchanged. It takes about 260 core cycles after the banks
+drain, and not more than 300. Commands accepted before ready fell execute
+before the clear. The drain waits for the response and free ports to take what
+is queued. [0] also reads 1 during the clear that follows a core reset. A
+write of 1 while a clear runs has no further effect.
 
 INJECT. While ``arm`` is 1, the next write into a macro of the chosen kind in
 the chosen bank stores its word with bit ``bit`` inverted, and also bit
 ``bit + 1`` (mod 128) when ``double`` is 1. ``arm`` then returns to 0. The
 write is the first of that kind made by an update or scrub issued after the
 arm reached the core domain. Every command of that bucket accepted after the
-update reads the damaged word. Lookups and illegal commands write nothing and
+update reads the damaged word. A combined group makes one write, so a flip
+that it takes lands after its last member, and its members answer from the
+word before the flip. Lookups and illegal commands write nothing and
 never carry the injection. While ``arm`` is 1 they keep the latency of
 section 7, and so does every command of a bucket that holds no update issued
 while the injection was armed. A tag
@@ -357,9 +363,11 @@ and ``free_valid`` are low (core reset), and the AHB slave starts no transfer
 ``ahb_hresp`` low. Commands, responses and free commands in flight at a core
 reset are lost. The register bridge is held in reset while either domain is,
 so no register access completes across a reset of either side, and an access
-made while the other domain is in reset answers ERROR. A register write under
-way when either reset is asserted takes effect once or not at all, and no
-access takes place that the master did not make.
+made while the other domain is in reset answers ERROR. An access under way
+when core_rst_n is asserted either answers ERROR or completes OKAY, and it
+completes OKAY only if the core domain made it before the reset. A register
+write under way when either reset is asserted takes effect once or not at all,
+and no access takes place that the master did not make.
 
 After core_rst_n rises, ``cmdN_ready`` stays low for the table clear and
 rises not more than 300 core cycles later. The AHB slave is live from the
@@ -372,22 +380,24 @@ ERROR if the core domain is in reset.
 
 Without bank contention, a command accepted at edge 0 has its response valid
 from edge 8, so the receiver can take it at edge 8. A command meets no
-contention when its bank's queues and pipeline hold no other command and the
-response ports are ready. A bank retires one lookup per cycle and one
-update per two cycles, so the block sustains two commands per cycle while
-commands spread evenly over the banks and at most one count reaches zero per
-cycle.
+contention when its bank's queues and pipeline hold no other command, the
+response ports are ready and, for a decrement, the free port has taken the
+bank's free commands. A bank retires one lookup per cycle and one update per
+two cycles, so the block sustains two commands per cycle, or BANKS / 2 if that
+is lower, while commands spread evenly over the banks and at most one count
+reaches zero per cycle.
 
 Commands held in a bank's conflict queue delay the bank's other buckets
-only through the record port that all of them share. A command is held only
-while its bucket has an update in flight or already has commands held, and
-an update of a fingerprint that is in flight whose read or write edge is
-taken is held so that it can be combined. Every other command issues from
-the input queue, in acceptance order, at the first edge at which its read
-and write edges are free and no held command issues. Therefore, while the
-held commands of one bucket drain, an update of another bucket answers
-within 10 cycles, provided that its bank accepted no other command in the 7
-cycles before it and the response ports are ready.
+through the record port that all of them share, and through the egress credits
+that a waiting group keeps. A command is held only while its bucket has an
+update in flight or already has commands held, and an update of a fingerprint
+that is in flight whose read or write edge is taken is held so that it can be
+combined. Every other command issues from the input queue, in acceptance
+order, at the first edge at which its read and write edges are free and no
+held command issues. Therefore an update of another bucket issues after the
+commands of its bank held before it, and, while the response ports are ready,
+is answered within 8 cycles of the later of its acceptance and the last of
+their responses.
 
 Three limits apply to uneven traffic. A bank returns about one response a
 cycle at most, so commands aimed at one bank are accepted at about one a
