@@ -147,9 +147,11 @@ set core_held [get_cells u_register_bridge.read_data_q*]
 set_max_delay -ignore_clock_latency $core_period -from $core_held -to [get_clocks hclk]
 set_false_path -hold -from $core_held -to [get_clocks hclk]
 
-# Reset inputs: they clear the reset synchronizers of both domains directly,
-# and hresetn also clears the AHB slave's held-access flag while no address
-# phase can come; their release is retimed by the synchronizers
+# Reset inputs. Each pin clears at once the reset synchronizers that carry it
+# into both domains and the register bridge's handshake synchronizer of its
+# own domain, and no other flip-flop of the other domain. hresetn also clears
+# the AHB slave's held-access flag while no address phase can come. The
+# release of both is retimed by the synchronizers.
 set reset_inputs [get_ports {core_rst_n hresetn}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -78,8 +78,8 @@ signal of the port (``rspN_tag``, ``rspN_status``, ``rspN_extent`` and
                     reset is asserted.
    rsp0, rsp1       A response is offered without waiting for ready. A
                     command without contention (section 7) accepted at edge
-                    0, while both response ports are empty, has its response
-                    valid from edge 8 whether ``rspN_ready`` is high or low.
+                    0 has its response valid from edge 8, whatever
+                    ``rspN_ready`` is at that edge.
    free             A free command is offered without waiting for
                     ``free_ready``. It is offered on the edge at which the
                     FREED response of its decrement is first offered or
@@ -362,10 +362,10 @@ and ``free_valid`` are low (core reset), and the AHB slave starts no transfer
 (hclk reset). While hresetn is low, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low. Commands, responses and free commands in flight at a core
 reset are lost. The register bridge is held in reset while either domain is,
-so no register access completes across a reset of either side, and an access
-made while the other domain is in reset answers ERROR. An access under way
+and an access made while the other domain is in reset answers ERROR. An access under way
 when core_rst_n is asserted either answers ERROR or completes OKAY, and it
-completes OKAY only if the core domain made it before the reset. A register
+completes OKAY only if the core domain made it before the reset, within four
+hclk periods of the assertion. A register
 write under way when either reset is asserted takes effect once or not at all,
 and no access takes place that the master did not make.
 
@@ -380,9 +380,11 @@ ERROR if the core domain is in reset.
 
 Without bank contention, a command accepted at edge 0 has its response valid
 from edge 8, so the receiver can take it at edge 8. A command meets no
-contention when its bank's queues and pipeline hold no other command, the
-response ports are ready and, for a decrement, the free port has taken the
-bank's free commands. A bank retires one lookup per cycle and one update per
+contention when its bank's queues and pipeline hold no other command or
+response, the response ports are ready and, for a decrement, the free port has
+taken the bank's free commands. Other banks' commands and waiting responses
+do not count, because the response of a command without contention is sent
+ahead of them. A bank retires one lookup per cycle and one update per
 two cycles, so the block sustains two commands per cycle, or BANKS / 2 if that
 is lower, while commands spread evenly over the banks and at most one count
 reaches zero per cycle.
@@ -409,7 +411,11 @@ free entries on both ports is accepted at about one command a cycle.
 ``cmdN_ready`` is low while any bank is short of input queue room, whatever
 bank the offered command is for, because ready does not depend on the
 command (section 1.1). A bank that falls behind therefore also holds back
-commands for the other banks. A response or free port held not ready fills
+commands for the other banks. Both ports share each bank's input queue. While
+both are enabled and no clear runs, ``cmd0_ready`` and ``cmd1_ready`` differ
+only in a cycle in which some bank has room for one more command, and the
+ports take turns at such room, so traffic on one port never holds the other
+off. A response or free port held not ready fills
 the queues behind it, and ``cmdN_ready`` then falls. No response or free
 command is lost, and the block accepts commands again once the ports take
 what is queued.

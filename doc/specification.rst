@@ -134,7 +134,7 @@ the wrappers ``sram_256x128``, ``clock_gate`` and ``sync_cell``.
                                   update, conflict queue, table-clear sweep
    ``response_egress``     1      8-entry buffer for each bank at the west strip,
                                   pick of up to two responses a cycle
-   ``free_egress``         1      2-entry buffer for each bank, pick of one free
+   ``free_egress``         1      4-entry buffer for each bank, pick of one free
                                   command a cycle, free port register
    ``ahb_slave``           1      AHB-Lite slave in the hclk domain
    ``register_bridge``     1      Four-phase request and acknowledge crossing
@@ -143,10 +143,16 @@ the wrappers ``sram_256x128``, ``clock_gate`` and ``sync_cell``.
    ``reset_sync``          4      Each reset in each clock domain
    ======================= ====== ================================================
 
-Each bank's input queue holds 8 commands, and each ingress holds 4 credits
-for it. ``command_ingress`` raises ``cmdN_ready`` only while it holds a
-credit for each bank, so that ready does not depend on the command
-offered. The opcode check marks an illegal opcode, and the command then
+Each bank's input queue holds 8 commands. Both ingresses keep a copy of one
+pool of 8 credits for each bank, and ``command_ingress`` raises ``cmdN_ready``
+only while it may take a credit for each bank, so that ready does not depend
+on the command offered. Both ports may take credits while two would remain
+after this cycle's takes. A bank's last credit is offered to one port at a
+time, and the ports take turns at it: the turn passes to the other port after
+every cycle in which a last credit was offered, whether or not it was taken.
+Neither port can therefore hold the other off. A pool split into 4 credits for
+each port would hold a port to 4 commands in one bank, which costs rate under
+random traffic. The opcode check marks an illegal opcode, and the command then
 travels to its bank like a lookup, books an egress credit and makes no macro
 access.
 
@@ -178,10 +184,16 @@ bank.
    8    Receiver                             Response sampled valid and taken
    ==== ==================================== ==============================================
 
-The egress and the free egress pick round-robin among the banks that have
-something waiting. The latency is 8 cycles against the bound of 9 in the
-interface, section 7. The spare cycle is held for one more transport stage,
-which placement may still call for on the bank input or response paths.
+The free egress picks round-robin among the banks that have a free command
+waiting. The response egress first sends a prompt response, which comes from a
+command that entered its bank alone while the bank held nothing and issued at
+edge 2, and found the bank's egress buffer empty. The other responses follow
+round-robin among the banks. At most one command from each port enters a bank
+in a cycle, so at most two prompt responses arrive together and both leave at
+edge 7 while the response ports are ready, whatever other banks have waiting.
+The latency is 8 cycles against the bound of 9 in the interface, section 7.
+The spare cycle is held for one more transport stage, which placement may
+still call for on the bank input or response paths.
 
 The credit loop of the egress buffer is shown in the next table. It sets
 the number of credits that a bank needs to return one response a cycle.
@@ -390,12 +402,14 @@ fingerprint's next access.
 
 Room after issue is booked by credits at issue. Each bank holds 8 credits for
 its 8-entry egress buffer. A group books one credit for each member, and a
-single command books one. Each bank also holds 2 credits for its 2-entry
+single command books one. Each bank also holds 4 credits for its 4-entry
 buffer in the free egress, and a decrement or decrement group books one of
 them, because it can free at most one entry. A free credit comes back in the M
 stage when no free command is produced, in time for an issue four cycles after
-the decrement's, or when the free egress passes the free command to the port.
-Two free credits therefore keep up with one decrement every two cycles.
+the decrement's. When the decrement frees its entry, the credit comes back
+when the free egress passes the free command to the port register, about 8
+cycles after the decrement's issue. Four free credits therefore keep up with
+one decrement every two cycles, also when every decrement frees its entry.
 
 While the conflict queue head waits for egress credits, the credits that
 come back are kept for it and not given to the input queue. A group of three
@@ -480,9 +494,16 @@ under reset, to clear its control state.
 The fourth hclk period is margin. Because each reset is sent into both
 domains, the same length also clears both halves of the register bridge.
 
-A reset of one domain alone has the effects given in the next table. The
-register bridge is held in reset while either domain is, so no four-phase
-handshake is left half done.
+Each half of the register bridge is held in reset while either domain is,
+and takes the other domain's reset through that domain's ``reset_sync`` in
+its own clock. The request synchronizer is cleared at once by ``core_rst_n``
+alone, and the acknowledge synchronizer by ``hresetn`` alone, so the assertion
+of one reset never changes a flip-flop of the other domain between its clock
+edges. A request cleared by a reset of the hclk domain crosses to the core
+domain before the core half leaves reset, so no four-phase handshake is left
+half done.
+
+A reset of one domain alone has the effects given in the next table.
 
 .. table:: Reset of one domain alone
 
@@ -550,16 +571,18 @@ table shows.
    ================================= ======== ===================================
    Macro clock pins                  -50 ps   Gives the D stage time, and meets
                                               the macros' input hold (section 7.2)
-   Ready and credit registers of     +25 ps   The command inputs reach them
-   ``command_ingress``                        through the bank select and the
-                                              credit check
+   Ready and credit registers of     +35 ps   The command inputs reach them
+   ``command_ingress``, and the               through the bank select and the
+   free egress registers that take            credit check, and ``free_ready``
+   ``free_ready``                             through the pick
    ================================= ======== ===================================
 
 The port budgets count from the mean clock arrival at the registers. The
 ready and credit registers sat 37 ps ahead of that mean in the first
 layouts, which the 5% derate on the 500 ps tree made a loss of about 90 ps
-on the command-input paths. Built 25 ps late, they meet setup, and the
-paths that start at them keep over 150 ps. The offsets are set as clock
+on the command-input paths. Built 35 ps late, they meet setup with the
+turn at the last credit (section 3) in the credit check, and the paths that
+start at them keep over 150 ps. The offsets are set as clock
 latencies on the pins before the tree is built, and removed after.
 
 7. Timing

@@ -23,6 +23,7 @@ module bank
   // Responses to this bank's egress buffer, driven from flip-flops; lane 0 is older
   output logic [1:0]      rsp_valid,
   output response_t       rsp_word [2],
+  output logic            rsp_prompt,
   input  logic [1:0]      rsp_credit,
 
   // Free commands to the free egress, driven from flip-flops
@@ -362,5 +363,36 @@ module bank
                        && pipeline_empty
                        && !update_busy
                        && !sweep_busy;
+
+  // --------------------------------------------------------------------------
+  // Prompt responses
+  // --------------------------------------------------------------------------
+
+  // A lone command that enters an idle bank and issues in the next cycle
+  // meets no contention in the bank. Its response leaves the bank on lane 0
+  // a fixed number of cycles later, marked so that the response egress sends
+  // it ahead of other banks' waiting responses. At most one command a port
+  // enters a bank in each cycle, so at most two marked responses arrive at
+  // the egress together.
+  logic entry_prompt;
+  logic issue_prompt;
+  logic read_prompt;
+  logic decode_prompt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_prompt  <= 1'b0;
+      issue_prompt  <= 1'b0;
+      read_prompt   <= 1'b0;
+      decode_prompt <= 1'b0;
+      rsp_prompt    <= 1'b0;
+    end else begin
+      entry_prompt  <= (cmd_valid[0] ^ cmd_valid[1]) && idle;
+      issue_prompt  <= entry_prompt && queue_pop && !conflict_append && !conflict_combine;
+      read_prompt   <= issue_prompt;
+      decode_prompt <= read_prompt;
+      rsp_prompt    <= decode_prompt;
+    end
+  end
 
 endmodule

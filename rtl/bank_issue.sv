@@ -78,8 +78,10 @@ module bank_issue
   // Credits and response lanes
   // --------------------------------------------------------------------------
 
-  logic [3:0] rsp_available;
-  logic [1:0] free_available;
+  localparam int FREE_BITS = $clog2(FREE_CREDITS + 1);
+
+  logic [3:0]           rsp_available;
+  logic [FREE_BITS-1:0] free_available;
   logic [1:0] overflow;
 
   // --------------------------------------------------------------------------
@@ -106,7 +108,7 @@ module bank_issue
                        || (head_bucket_2 && (!head_same_2 || read_inject));
   assign head_decrement = conflict_head.opcode == OP_DECREMENT;
   assign head_credit_ok = (rsp_available >= 4'(conflict_head.members))
-                       && (!head_decrement || (free_available != 2'd0));
+                       && (!head_decrement || (free_available != '0));
   assign head_lanes_ok  = 3'(overflow) + conflict_head.members <= 3'd4;
   assign head_issue     = conflict_valid
                        && !hold
@@ -171,7 +173,7 @@ module bank_issue
   // Credits returned while the conflict queue head lacks them are kept for it
   assign queue_credit_ok = !(conflict_valid && !head_credit_ok)
                         && (rsp_available != 4'd0)
-                        && (!queue_decrement || (free_available != 2'd0));
+                        && (!queue_decrement || (free_available != '0));
 
   // Rules 1 to 3 in order
   assign rule_queue      = queue_legal && conflict_bucket_hit;
@@ -268,12 +270,13 @@ module bank_issue
     if (rst) begin
       issue_valid    <= 1'b0;
       rsp_available  <= 4'(RSP_CREDITS);
-      free_available <= 2'(FREE_CREDITS);
+      free_available <= FREE_BITS'(FREE_CREDITS);
       overflow       <= '0;
     end else begin
       issue_valid    <= issue_next;
       rsp_available  <= rsp_available - 4'(issued_members) + 4'(rsp_credit);
-      free_available <= free_available - 2'(issued_decrement) + 2'(free_credit) + 2'(free_return);
+      free_available <= free_available - FREE_BITS'(issued_decrement) + FREE_BITS'(free_credit)
+                      + FREE_BITS'(free_return);
       overflow       <= (issue_next && (lanes_needed > 4'd2)) ? 2'(lanes_needed - 4'd2) : 2'd0;
     end
   end

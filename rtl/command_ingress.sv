@@ -43,7 +43,6 @@ module command_ingress
   localparam int RESIDUE_BITS = $clog2(BANKS);
   localparam int HIGH_WEIGHT  = (1 << LOW_BITS) % BANKS;
   localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
-  localparam int NEEDED       = PORT + 1;
 
   logic [SELECT_BITS-1:0]  select_field;
   logic [RESIDUE_BITS-1:0] low_residue;
@@ -57,6 +56,10 @@ module command_ingress
   logic                    ready_next;
   logic [BANKS-1:0][1:0]   credit_return;
   logic [BANKS-1:0]        credit_left;
+  logic [BANKS-1:0]        last_room;
+  logic [BANKS-1:0]        some_room;
+  logic                    my_turn;
+  logic                    last_turn_q;
   logic [CREDIT_BITS-1:0]  credits      [BANKS];
   logic [CREDIT_BITS-1:0]  credits_base [BANKS];
   logic [CREDIT_BITS-1:0]  credits_next [BANKS];
@@ -105,8 +108,10 @@ module command_ingress
   end
 
   // Input queue credits, one pool per bank for both ports. Each port keeps
-  // its own copy of the pool. Port 1 needs two credits left, so both ports
-  // can take the last ones in the same cycle.
+  // its own copy of the pool, and both may take a bank's credits while two
+  // would remain after this cycle's takes. A bank's last credit goes to one
+  // port at a time, and the ports take turns at it, so neither can hold the
+  // other off.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_return <= '0;
@@ -117,21 +122,23 @@ module command_ingress
 
   // The sum of the returns is formed from registers, and this cycle's takes,
   // which arrive late from the bank select, only choose among the results
+  assign my_turn = last_turn_q == 1'(PORT);
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       credits_base[b] = credits[b] + CREDIT_BITS'(credit_return[b][0]) + CREDIT_BITS'(credit_return[b][1]);
       case ({take[b], other_take[b]})
         2'b00: begin
           credits_next[b] = credits_base[b];
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(NEEDED);
+          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(1) + CREDIT_BITS'(!my_turn);
         end
         2'b11: begin
           credits_next[b] = credits_base[b] - CREDIT_BITS'(2);
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(NEEDED + 2);
+          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(3) + CREDIT_BITS'(!my_turn);
         end
         default: begin
           credits_next[b] = credits_base[b] - CREDIT_BITS'(1);
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(NEEDED + 1);
+          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(2) + CREDIT_BITS'(!my_turn);
         end
       endcase
     end
@@ -144,6 +151,25 @@ module command_ingress
       end else begin
         credits[b] <= credits_next[b];
       end
+    end
+  end
+
+  // Turn at the last credits. The credits left after the last cycle's takes
+  // show whether a port is offered a last credit in this cycle, taken or
+  // not, and the turn then passes to the other port. Both copies keep the
+  // same turn.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      last_room[b] = credits[b] == CREDIT_BITS'(1);
+      some_room[b] = credits[b] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_turn_q <= 1'b0;
+    end else if ((&some_room) && (|last_room)) begin
+      last_turn_q <= ~last_turn_q;
     end
   end
 

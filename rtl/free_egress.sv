@@ -5,7 +5,8 @@
 module free_egress
   import refcount_pkg::*;
 #(
-  parameter int BANKS = 6
+  parameter int BANKS = 6,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -25,11 +26,15 @@ module free_egress
   output logic             idle
 );
 
-  free_t            entries [BANKS][2];
-  logic [BANKS-1:0] write_pointer;
-  logic [BANKS-1:0] read_pointer;
-  logic [1:0]       fill      [BANKS];
-  logic [1:0]       fill_next [BANKS];
+  localparam int INDEX_BITS   = $clog2(DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  // Pointers carry a wrap bit, so that equal pointers mean empty
+  free_t                   entries       [BANKS][DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer [BANKS];
+  logic [POINTER_BITS-1:0] read_pointer  [BANKS];
+  logic [POINTER_BITS-1:0] write_next    [BANKS];
+  logic [POINTER_BITS-1:0] read_advanced [BANKS];
 
   logic [BANKS-1:0] nonempty;
   logic [BANKS-1:0] priority_mask;
@@ -44,13 +49,13 @@ module free_egress
 
   // Buffer write, each entry behind its own clock gate
   for (genvar b = 0; b < BANKS; b++) begin : gen_buffer
-    for (genvar e = 0; e < 2; e++) begin : gen_entry
+    for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
       logic  entry_clk;
       free_t entry_q;
 
       clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (bank_valid[b] & (write_pointer[b] == 1'(e))),
+        .enable      (bank_valid[b] & (write_pointer[b][INDEX_BITS-1:0] == INDEX_BITS'(e))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -70,7 +75,7 @@ module free_egress
   always_comb begin
     pick_word = '0;
     for (int b = 0; b < BANKS; b++) begin
-      pick_word = pick_word | (entries[b][read_pointer[b]] & {$bits(free_t){grant[b]}});
+      pick_word = pick_word | (entries[b][read_pointer[b][INDEX_BITS-1:0]] & {$bits(free_t){grant[b]}});
     end
   end
 
@@ -81,30 +86,31 @@ module free_egress
   // Buffer pointers and credits
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      bank_credit   <= '0;
+      bank_credit <= '0;
     end else begin
-      write_pointer <= write_pointer ^ bank_valid;
-      read_pointer  <= read_pointer ^ pop;
-      bank_credit   <= pop;
+      bank_credit <= pop;
     end
   end
 
+  // Both outcomes of a pop are formed from registers and the bank's valid
+  // bit, and the late free_ready only selects between them
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fill_next[b] = fill[b] + 2'(bank_valid[b]) - 2'(pop[b]);
+      write_next[b]    = write_pointer[b] + POINTER_BITS'(bank_valid[b]);
+      read_advanced[b] = read_pointer[b] + POINTER_BITS'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rst) begin
-        fill[b]     <= 2'd0;
-        nonempty[b] <= 1'b0;
+        write_pointer[b] <= '0;
+        read_pointer[b]  <= '0;
+        nonempty[b]      <= 1'b0;
       end else begin
-        fill[b]     <= fill_next[b];
-        nonempty[b] <= fill_next[b] != 2'd0;
+        write_pointer[b] <= write_next[b];
+        read_pointer[b]  <= pop[b] ? read_advanced[b] : read_pointer[b];
+        nonempty[b]      <= pop[b] ? (write_next[b] != read_advanced[b]) : (write_next[b] != read_pointer[b]);
       end
     end
   end

@@ -71,7 +71,7 @@ module refcount_tracker
 
   localparam int COMMAND_CREDITS = 2 * bank_pkg::QUEUE_CREDITS;
   localparam int RESPONSE_DEPTH  = 8;
-  localparam int FREE_DEPTH      = 2;
+  localparam int FREE_DEPTH      = 4;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -183,6 +183,7 @@ module refcount_tracker
   logic [BANKS-1:0]      sweep_busy;
 
   logic [1:0]            bank_rsp_valid  [BANKS];
+  logic [BANKS-1:0]      bank_rsp_prompt;
   response_t             bank_rsp_word   [BANKS][2];
   logic [1:0]            bank_rsp_credit [BANKS];
   logic [BANKS-1:0]      bank_free_valid;
@@ -213,6 +214,7 @@ module refcount_tracker
       .cmd_credit          (queue_credit[b]),
       .rsp_valid           (bank_rsp_valid[b]),
       .rsp_word            (bank_rsp_word[b]),
+      .rsp_prompt          (bank_rsp_prompt[b]),
       .rsp_credit          (bank_rsp_credit[b]),
       .free_valid          (bank_free_valid[b]),
       .free_word           (bank_free_word[b]),
@@ -252,6 +254,7 @@ module refcount_tracker
     .scan_en      (scan_en),
     .bank_valid   (bank_rsp_valid),
     .bank_word    (bank_rsp_word),
+    .bank_prompt  (bank_rsp_prompt),
     .bank_credit  (bank_rsp_credit),
     .rsp0_valid   (rsp0_valid),
     .rsp0_ready   (rsp0_ready),
@@ -272,7 +275,8 @@ module refcount_tracker
   assign rsp1_count  = rsp1_word.count;
 
   free_egress #(
-    .BANKS (BANKS)
+    .BANKS (BANKS),
+    .DEPTH (FREE_DEPTH)
   ) u_free_egress (
     .clk          (core_clk),
     .rst          (core_reset),
@@ -331,13 +335,15 @@ module refcount_tracker
     .response_read_data (response_read_data)
   );
 
-  // Each half of the bridge stays in reset while either domain is. Its
-  // synchronizers are cleared straight from the pins, because both handshake
-  // bits are low by the time either reset is released.
+  // Each half of the bridge stays in reset while either domain is, and takes
+  // the other domain's reset through its own reset synchronizer. Each
+  // handshake synchronizer is cleared by its own domain's pin alone, so the
+  // assertion of one reset never reaches the other domain's flip-flops
+  // unsynchronized.
   register_bridge u_register_bridge (
     .hclk               (hclk),
     .ahb_reset          (ahb_reset | ahb_reset_from_core),
-    .ahb_clear_n        (core_rst_n & hresetn),
+    .ahb_clear_n        (hresetn),
     .request            (request),
     .request_write      (request_write),
     .request_index      (request_index),
@@ -347,7 +353,7 @@ module refcount_tracker
     .response_read_data (response_read_data),
     .core_clk           (core_clk),
     .core_reset         (core_reset | core_reset_from_ahb),
-    .core_clear_n       (core_rst_n & hresetn),
+    .core_clear_n       (core_rst_n),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_index       (access_index),

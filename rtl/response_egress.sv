@@ -16,6 +16,7 @@ module response_egress
   // From the banks; lane 0 is older
   input  logic [1:0] bank_valid  [BANKS],
   input  response_t  bank_word   [BANKS][2],
+  input  logic [BANKS-1:0] bank_prompt,
   output logic [1:0] bank_credit [BANKS],
 
   // Response ports
@@ -40,11 +41,14 @@ module response_egress
   logic [FILL_BITS-1:0]    fill_next     [BANKS];
   logic [BANKS-1:0]        nonempty;
   logic [BANKS-1:0]        several;
+  logic [BANKS-1:0]        prompt_head;
   response_t               head          [BANKS];
   response_t               second        [BANKS];
 
   logic [BANKS-1:0]        priority_mask;
   logic [BANKS-1:0]        others;
+  logic [BANKS-1:0]        prompt_waiting;
+  logic [BANKS-1:0]        prompt_others;
   logic [BANKS-1:0]        first_grant;
   logic [BANKS-1:0]        second_grant;
   logic [BANKS-1:0]        second_source;
@@ -157,9 +161,14 @@ module response_egress
   // Pick
   // --------------------------------------------------------------------------
 
-  assign first_grant       = round_robin(nonempty, priority_mask);
+  // Prompt responses first, then round-robin among the banks
+  assign prompt_waiting    = nonempty & prompt_head;
+  assign first_grant       = |prompt_waiting ? round_robin(prompt_waiting, priority_mask)
+                                             : round_robin(nonempty, priority_mask);
   assign others            = nonempty & ~first_grant;
-  assign second_grant      = round_robin(others, priority_mask);
+  assign prompt_others     = others & prompt_head;
+  assign second_grant      = |prompt_others ? round_robin(prompt_others, priority_mask)
+                                            : round_robin(others, priority_mask);
   assign second_other_bank = |others;
   assign first_valid       = |nonempty;
   assign second_valid      = second_other_bank | (|(first_grant & several));
@@ -224,6 +233,7 @@ module response_egress
         fill[b]          <= '0;
         nonempty[b]      <= 1'b0;
         several[b]       <= 1'b0;
+        prompt_head[b]   <= 1'b0;
         bank_credit[b]   <= '0;
       end else begin
         write_pointer[b] <= write_pointer[b] + POINTER_BITS'(bank_valid[b][0]) + POINTER_BITS'(bank_valid[b][1]);
@@ -231,6 +241,12 @@ module response_egress
         fill[b]          <= fill_next[b];
         nonempty[b]      <= fill_next[b] != '0;
         several[b]       <= fill_next[b] > FILL_BITS'(1);
+        // A marked response counts only when it arrives at an empty buffer
+        if (fill[b] == '0) begin
+          prompt_head[b] <= bank_valid[b][0] && bank_prompt[b];
+        end else if (pop[b] != '0) begin
+          prompt_head[b] <= 1'b0;
+        end
         bank_credit[b]   <= pop[b];
       end
     end

@@ -190,7 +190,7 @@ reason = "the hold flag is cleared by the pin only while no address phase can ar
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
-reason = "asynchronous resets, released through reset_sync in each domain"
+reason = "asynchronous resets, each asserted at once only into reset_sync cells and its own domain's handshake synchronizer of the register bridge, and carried into the other domain and released through reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
