@@ -119,7 +119,7 @@ early: $(BUILD)/flow/3_place.def
 # needs from a clean checkout and fits in six hours at 8 cores. make signoff
 # runs the parts one after the other: side by side, each sign-off process
 # held over 20 GB and a 47 GB machine ran out of memory.
-OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck mutant-proofs
+OWN_CHECKS    := check-floorplan check-flow vt-mix scan-shift clock-report reset-xcheck reset-crossing mutant-proofs
 ECO_SIGNOFF   := signoff/$(TOP)_eco.toml
 SIGNOFF_CORES ?= 8
 

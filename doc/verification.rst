@@ -12,9 +12,11 @@ Reference-count tracker: verification
 The testbench ``refcount_tracker_tb`` checks the tracker at its ports and
 registers against a transaction-level reference model. It is written from
 *Reference-count tracker: interface* alone and never looks inside the
-design, which stands once, as ``dut``, with ``BANKS`` at its default. The
-bank count is read from the ID register at the start of every run, so the
-model follows the design.
+design, which stands once, as ``dut``. The bench's parameter ``BANKS`` sets
+the design's bank count. It is 6 by default and in every build of the
+sign-off list, and 3 in the build of section 2.13. The bank count is read
+from the ID register at the start of every run, so the model follows the
+design.
 
 The bench is built from the files in the table below.
 
@@ -31,6 +33,8 @@ The bench is built from the files in the table below.
                                           handshake assertions, runs
    ``tb/bank_stall_monitor.sv``           Per-bank stall counters of the rate runs
    ``tb/run.sh``                          Build with Verilator and run every run
+   ``tb/reset_crossing_tb.sv``            Separate bench of resets against the register
+                                          bridge (section 8)
    ``tests/cases/saturated_entries.txt``  Memory image of entries near the count limit
                                           (section 1.6), generated
    ``tests/cases/saturated_entries.py``   Generator of the memory image
@@ -43,8 +47,10 @@ build of the bench may not reach inside the design (section 2.4).
 
 ``make bench`` runs every run in the simulator twice, once from X and once
 from random flip-flop and memory contents, and passes only if each ends
-with ``BENCH PASS``. ``make bench-verilator`` runs ``tb/run.sh``, the build
-that the sign-off command's bench check also uses.
+with ``BENCH PASS``. This includes the runs of the three-bank build.
+``make bench-verilator`` runs ``tb/run.sh``, the build that the sign-off
+command's bench check also uses. Both take the RTL from ``RTL_DIR`` when it
+is set (``rtl`` by default).
 
 1.1 Reference model
 -------------------
@@ -301,21 +307,25 @@ it. The runs and what they cover are listed in the table below.
                             with updates to 3,072 fingerprints spread over    activity
                             all banks; rate over the last 20,000
    ``+test=latency``        Single commands of every opcode on each port and  R9
-                            bank, pairs to different banks on one edge, and
-                            updates beside a bucket whose held commands drain
+                            bank, pairs to different banks on one edge,
+                            updates beside a bucket whose held commands
+                            drain, and commands to an idle bank beside
+                            traffic in all the others
    ``+test=hazards``        Entries of the memory image taken to the count    Saturation,
                             limit, pairs on one fingerprint and on one bucket R5, R6,
                             at distances 0 to 5, combining groups, free       model cases
                             credit stalls, a hot fingerprint beside a
                             neighbour
    ``+test=hotspot``        30% of commands increment one fingerprint, then   R6
-                            lookups and one hot fingerprint in each bank
+                            lookups and one hot fingerprint in each bank,
+                            then one port kept waiting beside the other
    ``+test=errors``         Tag and record injections followed by every       R3, R7
                             opcode on the damaged and nearby fingerprints,
                             lookups while an injection is armed, the state
                             that an uncorrectable record leaves
    ``+test=backpressure``   Response and free ports held low under bursts,    R4, R13
-                            and a decrement storm to zero on both ports
+                            a decrement storm to zero on both ports, and a
+                            freeing burst over three banks at a time
    ``+test=clear``          Table clear written in mid-traffic, then a        R8
                             lookup of every fingerprint sent
    ``+test=registers``      Every register, illegal accesses, enables,        Register map
@@ -362,7 +372,7 @@ cycles. Both responses and the free command must be offered within 9 cycles
 of acceptance (interface, section 1.1). The run prints the longest offer
 latency of responses and of free commands, which is 8 for both.
 
-Last, the booked-port rule of the interface (section 7) is checked while
+Next, the booked-port rule of the interface (section 7) is checked while
 the held commands of one bucket drain. Seven inserts of different
 fingerprints go to one empty bucket on consecutive cycles, so the first
 issues, the other six are held in the conflict queue and drain about one in
@@ -392,6 +402,24 @@ rule changed (section 3).
 The RTL meets the bound of 10 cycles with no cycle to spare. Both copies
 put an update of an idle bucket that meets a booked edge into the conflict
 queue behind the held inserts, where it waits for them to drain.
+
+Last, commands to an idle bank are timed beside traffic in every other
+bank. Each other bank holds two entries at a count of about 30, and both
+ports offer increments and decrements of these entries in every cycle,
+chosen at random. An entry below 24 is only incremented and one above 36
+only decremented, so none is freed. Every 3 to 15 cycles, while bank P
+holds no command that is queued, offered or unanswered, port 0 offers a
+lookup or an increment of one of four entries of bank P instead. Nothing
+else reaches bank P and every ready input is high, so each command to P
+meets no contention (interface, section 7), and its response must be
+offered at edge 8, counted from the edge that accepts it. Bank 0 and then
+the last bank take the part of P, for 2,000 cycles each. The run prints the
+number of commands to P offered at each edge, and fails if one came after
+edge 8.
+
+The RTL of commit ``d89f0e4`` fails this case. Of 175 commands to bank 0 it
+offered 104 at edge 8, 63 at edge 9 and 8 at edge 10, and of 174 to bank 5,
+104, 58 and 12.
 
 2.3 Hazards
 -----------
@@ -481,11 +509,42 @@ as a plain line. It has no locked limit. The specification expects the hot
 bank to be offered 0.83 commands a cycle, below its limit of about one.
 Then 600 lookups are aimed at each bank in turn on both ports. A bank
 retires one lookup a cycle, and the run fails if one is accepted at fewer
-than 900 per 1,000 cycles. Last, 600 increments of one fingerprint are sent
+than 900 per 1,000 cycles. Next, 600 increments of one fingerprint are sent
 to each bank in turn on both ports. The interface (section 7) combines
 updates of one fingerprint so that they are accepted at about one a cycle
 like other commands aimed at one bank, and the run fails below 900 per
 1,000 cycles.
+
+Last, after a table clear, one port is kept busy on one bank while the other
+port waits. The flooding port offers a command to bank A in every cycle. After
+100 cycles the other port offers 40 lookups, each 0 to 3 cycles after the one
+before was accepted, or back to back when they go to bank A as well. Each
+lookup must be accepted within 4 cycles of the cycle in which the bench first
+drives it, so every command offered is served (interface, section 7). The
+flood stops when a lookup has waited 600 cycles, so that a failing case ends.
+The cases are given in the next table, with six banks. The longest wait on the
+RTL of commit ``d89f0e4`` is given in the last column.
+
+.. table:: Waiting port beside a flooded bank
+
+   ======== ========================================= ============== ====================
+   Flooding Commands of the flooding port             Lookups of the Longest wait on the
+                                                      other port     RTL of d89f0e4
+   ======== ========================================= ============== ====================
+   Port 0   Increments of eight entries of bank 1, in Bank 4         610 cycles, none of
+            different buckets, in turn                               40 accepted
+   Port 1   The same                                  Bank 4         1 cycle
+   Port 0   Lookups of bank 2                         Bank 2, back   605 cycles, 3 of 40
+                                                      to back        accepted
+   Port 0   Decrements that free entries of bank 0    Bank 3         621 cycles, none of
+            (250 entries at count 1)                                 40 accepted
+   ======== ========================================= ============== ====================
+
+Increments of a single entry would not fill bank A's input queue, because the
+bypass and combining retire them at one a cycle, and the waiting port was then
+served within a cycle on the RTL of ``d89f0e4`` too. The increments therefore
+go to entries in different buckets, which the bank retires at one per two
+cycles.
 
 In the build of ``tb/run.sh`` the stall counters of
 ``tb/bank_stall_monitor.sv`` count, for every bank over the 8,000 cycles of
@@ -578,6 +637,26 @@ run prints the storm's rate and checks that exactly 1,600 free commands
 left. The run fails if one of the three output ports was never valid while
 not ready (section 1.4).
 
+The freeing burst follows a table clear. Two hundred entries with count 1
+are inserted into distinct buckets of every bank. Both ports then offer a
+decrement of the next entry in every cycle, with every output ready. Three
+banks share the burst at a time. Port 0 takes them in the order 0, 2, 1 and
+port 1 in the order 1, 0, 2, so the two ports never aim at one bank on the
+same turn. With six banks the burst moves to banks 3 to 5 every 60 turns
+and back. A bank is then asked for about one freeing decrement in three
+cycles, within its rate of one update per two cycles, and the free port
+holds the block to one command a cycle (interface, section 7). Spread
+evenly over six banks, the burst would ask a bank for one freeing
+decrement in six cycles, which a bank that retires one in four also meets.
+After 20 cycles, the commands accepted and the free commands taken are
+counted over 300 cycles, and each must reach 950 per 1,000 cycles. The run
+prints both rates and the commands of each port.
+
+The RTL of commit ``d89f0e4`` fails the burst. With six banks it accepted 903
+commands and passed 906 free commands per 1,000 cycles, with 50 of the 271
+commands on port 1. With three banks (section 2.13) it gave 750 and 750, with
+none on port 1.
+
 2.7 Clear
 ---------
 
@@ -638,16 +717,19 @@ Every reset pulse is 10 ns, the interface's minimum, unless stated.
   without ERROR.
 * Each reset alone and both together, started at every ``hclk`` cycle of a
   write of INJECT (every core cycle for the core reset) (R1). No write may
-  complete more than one ``hclk`` period after a reset was asserted in its
-  transfer. A read in the first cycle after release is repeated until it
-  completes. INJECT must then read 0 after a core reset, the old or the new
-  value after ``hresetn`` alone, and a following write must read back
-  exactly, also 20 ``hclk`` cycles later.
-* Both resets together in mid-traffic, with a read of ENABLE at once. It may
-  answer ERROR while the core domain is in reset, and must read 7
-  otherwise.
-* Staggered resets, the core first and ``hclk`` released first, and the
+  complete more than one ``hclk`` period after ``hresetn`` was asserted in its
+  transfer, or more than four after ``core_rst_n`` alone. A read in the first
+  cycle after release is repeated until it completes. INJECT must then read 0
+  after a core reset, the old or the new value after ``hresetn`` alone, and a
+  following write must read back exactly, also 20 ``hclk`` cycles later. *
+  Both resets together in mid-traffic, with a read of ENABLE at once. It may
+  answer ERROR while the core domain is in reset, and must read 7 otherwise. *
+  Staggered resets, the core first and ``hclk`` released first, and the
   reverse.
+
+The ports of a zero-delay simulation cannot show a bridge synchronizer that
+one domain's reset clears off the other domain's clock. The separate bench
+of section 8 checks for that.
 
 A random start state comes from the simulator. The netlist runs of sign-off
 start from random and all-ones memories and flip-flops. A Verilator run of
@@ -692,6 +774,23 @@ that combined groups cross the limit. Every opcode must then answer PINNED (a lo
 single-bit error is injected into the pinned record through a write of its
 partner way. A PINNED increment counts it and writes the record back
 corrected, so the lookups that follow count nothing more.
+
+2.13 Three banks
+----------------
+
+After the runs of the sign-off list, ``tb/run.sh`` builds the bench again with
+``BANKS`` set to 3, the smallest bank count of the specification
+(specification, section 1), and makes the hotspot and backpressure runs on it.
+These hold the waiting-port cases and the freeing burst, whose limits do not
+depend on the bank count. ``make bench`` makes the same two runs on a three-
+bank build of its own. The sign-off list and its build stay at six banks.
+
+The stall counters are sized for six banks and are left out of this build.
+Three banks hold only 2,304 fingerprints at three a bucket, so the
+backpressure run then builds its set of 2,400 with up to four a bucket.
+The other runs are not made with three banks. The workload run's limit of
+1,950 commands per 1,000 cycles, for one, needs more than three banks,
+because a bank retires one update per two cycles.
 
 3. Results
 ==========
@@ -1319,7 +1418,7 @@ not given to it.
 
 The following points are not checked, or are checked only in part.
 
-* The saturation run takes about 1,050,000 cycles and about 61 seconds,
+* The saturation run takes about 1,330,000 cycles and about 80 seconds,
   more than the whole budget of the sign-off runs. It is therefore run only by
   ``tb/run.sh`` and ``make bench`` and is not in the sign-off list of runs.
   The hazards run of the sign-off list reaches saturated counts from the
@@ -1346,6 +1445,12 @@ The following points are not checked, or are checked only in part.
   the latency run's cases without contention (section 2.2). Under contention
   the bench cannot tell a waiting port from a busy bank.
 * Scan shift is simulated on the final netlist only (section 6).
+* The waiting-port cases of the hotspot run cover three kinds of flood on
+  one bank each. The bound of 4 cycles is not checked under random traffic.
+* The reset crossing check (section 8) writes ENABLE and INJECT only. A
+  partial clear of an error counter that reads zero cannot be seen at the
+  ports, and a write of CLEAR starts a sweep, so those writes are covered
+  only by the check of the bridge signals, which they share.
 
 5. Four-state reset check
 =========================
@@ -1487,3 +1592,81 @@ message of the table (*Release 1.0: release runs of the sign-off command*,
 section 1). The revision's release run (commit ``238cb9d``) planted its
 four faults, as its recording run had, and its faults check passed 4 of 4
 in 36 s (section 2 of the same record).
+
+8. Reset crossing check
+=======================
+
+A write or read of a register crosses from ``hclk`` to ``core_clk`` and back
+through the register bridge, and either reset can be asserted at any time
+(interface, section 6). ``make reset-crossing`` runs a separate bench,
+``tb/reset_crossing_tb.sv``, in the simulator, in the same way as the
+four-state reset check. It may use hierarchical names, because it is not a
+run of the sign-off list, and it takes the RTL from ``RTL_DIR`` when that is
+set.
+
+Both clocks run at their rated periods, ``core_clk`` at 0.8333 ns and
+``hclk`` at 2.5 ns, whose ratio is 3.0001. One low phase of ``hclk`` is
+stretched by 0 to 0.83 ns before every trial, so the phase of the two
+clocks moves from trial to trial. A trial makes one access to ENABLE or
+INJECT, three in four of them writes that invert every field, and asserts
+``hresetn`` alone, ``core_rst_n`` alone or both for 10 to 20 ns, at least
+the minimum length of the interface. The moments of the reset are given in
+the next table, with the number of trials of each reset.
+
+.. table:: Moments of the reset in a trial
+
+   ====== ====================================================
+   Trials Moment of the reset
+   ====== ====================================================
+   36     Each core cycle from the address phase, 0 to 35
+   12     The core cycle in which ``access_valid`` is high,
+          5 to 80 ps before the edge that captures the
+          access, or at a random time before that edge
+   12     While ``acknowledge_synced`` is high, 5 to 80 ps
+          before an ``hclk`` edge, or at a random time in
+          the half cycle before it
+   12     Any time in the first 30 ns of the access
+   ====== ====================================================
+
+Each bridge signal that one domain samples from the other is watched by an
+``always`` block on the signal. It records a fault when the signal changes
+at a time other than that of the last rising edge of its own domain's
+clock, while its own domain's reset pin is high. A change in the same time
+step as the edge counts as clocked. The signals are ``request_synced`` and
+``access_valid`` of the core domain (pin ``core_rst_n``), and
+``acknowledge_synced``, ``response_valid`` and ``request_ready`` of the
+``hclk`` domain (pin ``hresetn``).
+
+At the ports, after the resets, the register accessed must read its old
+value (``hresetn`` alone) or its reset value (a core reset), or the whole
+value written. A write that completed OKAY after ``hresetn`` alone must
+have taken effect. A read that completed OKAY must return the value that
+the core domain held, or its reset value after a core reset. The other
+register must read unchanged after ``hresetn`` alone and at its reset
+value after a core reset, and ID must read its value. A write with no
+reset and a read back then show that the bridge carries the next access
+exactly. The bench fails if no trial met ``access_valid`` or the
+acknowledge high, or if the AHB master found a protocol error.
+
+The RTL of commit ``d89f0e4`` fails the check, because its bridge synchronizers are
+cleared by ``core_rst_n & hresetn``. The results are given in the next
+table. Its ports pass, because a zero-delay simulation takes a write either
+wholly or not at all.
+
+.. table:: Bridge signals changed off their clock edge on the RTL of commit d89f0e4
+
+   ====================== ========== ======================================
+   Signal                 Changes    Example
+   ====================== ========== ======================================
+   ``request_synced``     30         0.540 ns after a ``core_clk`` edge,
+                                     ``hresetn`` low, ``core_rst_n`` high
+   ``access_valid``       14         The same edge as ``request_synced``
+   ``acknowledge_synced`` 21         0.964 ns after an ``hclk`` edge,
+                                     ``core_rst_n`` low, ``hresetn`` high
+   ``response_valid``     11         The same edge as ``acknowledge_synced``
+   ``request_ready``      10         0.768 ns after an ``hclk`` edge
+   ====================== ========== ======================================
+
+The check covers the RTL in zero delay. It finds a signal changed off its
+clock, not the setup and hold violation that such a change causes in the
+flip-flops behind it, and no netlist is simulated.

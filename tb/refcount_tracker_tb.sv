@@ -2,7 +2,9 @@
 // refcount_tracker_tb.sv    Self-checking testbench of the tracker
 // ----------------------------------------------------------------------------
 
-module refcount_tracker_tb;
+module refcount_tracker_tb #(
+  parameter int BANKS = 6
+);
 
   import refcount_pkg::*;
   import refcount_model_pkg::*;
@@ -109,7 +111,9 @@ module refcount_tracker_tb;
   logic [8:0]                  scan_in = '0;
   logic [8:0]                  scan_out;
 
-  refcount_tracker dut (.*);
+  refcount_tracker #(
+    .BANKS (BANKS)
+  ) dut (.*);
 
   ahb_master #(
     .SAMPLE_NS (SAMPLE_NS)
@@ -198,6 +202,11 @@ module refcount_tracker_tb;
   longint   accepted_on_port [2];
   longint   last_accept_cycle = 0;
 
+  // Cycle at which each port's command was first offered, and the longest
+  // wait from offer to acceptance since a case last cleared it
+  longint   offered_at [2];
+  longint   longest_accept_wait [2];
+
   // Sampled just after the falling edge, for the next rising edge
   logic      sampled_ready [2];
   logic      sampled_rsp_valid [2];
@@ -217,6 +226,10 @@ module refcount_tracker_tb;
   longint    free_due [int];
   longint    longest_response_offer = 0;
   longint    longest_free_offer = 0;
+
+  // First-offer latencies of the commands of chosen fingerprints
+  bit        latency_watched [logic [FINGERPRINT_BITS-1:0]];
+  longint    watched_latencies [$];
 
   // Register state seen by the bench
   logic [31:0] enable_value = 32'h7;
@@ -238,6 +251,10 @@ module refcount_tracker_tb;
     accepted_last[1] = 0;
     accepted_on_port[0] = 0;
     accepted_on_port[1] = 0;
+    offered_at[0] = 0;
+    offered_at[1] = 0;
+    longest_accept_wait[0] = 0;
+    longest_accept_wait[1] = 0;
   end
 
   function automatic void drive_port(int port, logic valid, command_t word);
@@ -300,6 +317,7 @@ module refcount_tracker_tb;
               presented[p]     = slot.word;
               presented[p].tag = tag[TAG_BITS-1:0];
               presenting[p]    = 1;
+              offered_at[p]    = cycle;
             end
           end
         end
@@ -333,6 +351,8 @@ module refcount_tracker_tb;
       response_offered[tag] = 1;
       if (cycle - board.accepted_at[tag] > longest_response_offer)
         longest_response_offer = cycle - board.accepted_at[tag];
+      if (latency_watched.exists(board.issued[tag].fingerprint))
+        watched_latencies.push_back(cycle - board.accepted_at[tag]);
     end
     if (word.status == ST_FREED && board.tag_free_owed[tag] && !free_due.exists(tag))
       free_due[tag] = cycle;
@@ -392,6 +412,8 @@ module refcount_tracker_tb;
         accepted_last[p] = 1;
         accepted_on_port[p]++;
         last_accept_cycle = cycle;
+        if (cycle - offered_at[p] > longest_accept_wait[p])
+          longest_accept_wait[p] = cycle - offered_at[p];
       end
     end
 
@@ -1053,6 +1075,8 @@ module refcount_tracker_tb;
                      longest_response_offer, longest_free_offer));
 
     drain_case();
+    idle_bank_case(0, 2000);
+    idle_bank_case(banks - 1, 2000);
   endtask
 
   // Distinct buckets of a bank whose four ways are all blank in the model
@@ -1135,6 +1159,105 @@ module refcount_tracker_tb;
       worst = {worst, $sformatf(" %0d", worst_by_offset[offset])};
     $display("latency: updates beside a draining bucket answered after at most%s cycles, first update 8 to 15 cycles after the inserts",
              worst);
+  endtask
+
+  // True while a command to the bank is queued, offered or unanswered
+  function automatic bit bank_holds_command(int bank);
+    foreach (board.issued[t])
+      if (model.bank_of(board.issued[t].fingerprint) == bank)
+        return 1;
+    for (int p = 0; p < 2; p++) begin
+      if (presenting[p] && model.bank_of(presented[p].fingerprint) == bank)
+        return 1;
+      foreach (port_queue[p][i])
+        if (port_queue[p][i].valid && model.bank_of(port_queue[p][i].word.fingerprint) == bank)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every other bank holds two entries at a count of about 30, and both
+  // ports offer increments and decrements of them in every cycle. Every 3 to
+  // 15 cycles, while the idle bank holds no command, port 0 offers a lookup
+  // or an increment of an entry there instead. Nothing else reaches that
+  // bank and every ready is high, so each of its commands meets no
+  // contention and must be offered at edge 8 (interface, section 7).
+  task automatic idle_bank_case(int idle_bank, int cycles);
+    logic [FINGERPRINT_BITS-1:0] busy [$];
+    logic [FINGERPRINT_BITS-1:0] idle_entries [4];
+    logic [FINGERPRINT_BITS-1:0] entry;
+    logic [3:0]                  opcode;
+    int                          buckets [$];
+    int                          histogram [longint];
+    int                          late;
+    longint                      next_offer;
+    longint                      stop;
+    string                       text;
+
+    for (int b = 0; b < banks; b++)
+      if (b != idle_bank) begin
+        fresh_buckets(b, 2, buckets);
+        foreach (buckets[i])
+          busy.push_back(make_fingerprint(b, buckets[i]));
+      end
+    fresh_buckets(idle_bank, 4, buckets);
+    foreach (idle_entries[i])
+      idle_entries[i] = make_fingerprint(idle_bank, buckets[i]);
+    for (int n = 0; n < 30; n++)
+      foreach (busy[i])
+        send((n + i) % 2, OP_INSERT, busy[i]);
+    foreach (idle_entries[i])
+      send(i % 2, OP_INSERT, idle_entries[i]);
+    wait_quiet();
+
+    latency_watched.delete();
+    watched_latencies.delete();
+    foreach (idle_entries[i])
+      latency_watched[idle_entries[i]] = 1;
+    next_offer = cycle + 3 + below(13);
+    stop       = cycle + cycles;
+    while (cycle < stop) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 2; p++) begin
+        if (port_queue[p].size() != 0)
+          continue;
+        if (p == 0 && cycle >= next_offer && !bank_holds_command(idle_bank)) begin
+          send(0, chance(50) ? OP_LOOKUP : OP_INCREMENT, idle_entries[below(4)]);
+          next_offer = cycle + 3 + below(13);
+        end else begin
+          // Counts kept between about 24 and 36, so no entry is freed
+          entry = busy[below(busy.size())];
+          if (model.count_of(entry) < 24)
+            opcode = OP_INCREMENT;
+          else if (model.count_of(entry) > 36)
+            opcode = OP_DECREMENT;
+          else
+            opcode = chance(50) ? OP_INCREMENT : OP_DECREMENT;
+          send(p, opcode, entry);
+        end
+      end
+    end
+    wait_quiet();
+    latency_watched.delete();
+
+    late = 0;
+    foreach (watched_latencies[i]) begin
+      if (!histogram.exists(watched_latencies[i]))
+        histogram[watched_latencies[i]] = 0;
+      histogram[watched_latencies[i]]++;
+      if (watched_latencies[i] > 8)
+        late++;
+    end
+    text = "";
+    foreach (histogram[edge_number])
+      text = {text, $sformatf(", edge %0d: %0d", edge_number, histogram[edge_number])};
+    $display("latency: %0d commands to idle bank %0d beside traffic in the other banks%s",
+             watched_latencies.size(), idle_bank, text);
+    if (watched_latencies.size() == 0)
+      fail($sformatf("no command reached idle bank %0d", idle_bank));
+    if (late > 0)
+      fail($sformatf("%0d of %0d commands to idle bank %0d without contention offered after edge 8",
+                     late, watched_latencies.size(), idle_bank));
   endtask
 
   // ==========================================================================
@@ -1695,6 +1818,15 @@ module refcount_tracker_tb;
   // Run: hotspot
   // ==========================================================================
 
+  // Commands of the flooding port, one offered in every cycle
+  localparam int FLOOD_INCREMENT = 0;
+  localparam int FLOOD_LOOKUP    = 1;
+  localparam int FLOOD_FREEING   = 2;
+
+  localparam int STARVATION_OFFERS  = 40;
+  localparam int STARVATION_BOUND   = 4;
+  localparam int STARVATION_GIVE_UP = 600;
+
   task automatic test_hotspot();
     longint start_accepted;
     longint start_cycle;
@@ -1749,6 +1881,106 @@ module refcount_tracker_tb;
                        b, rate));
       wait_quiet();
     end
+
+    // One port keeps one bank busy while the other waits
+    reg_write(REG_CLEAR, 32'h1);
+    wait_clear_done();
+    port_starvation(0, FLOOD_INCREMENT, 1 % banks, (1 + banks / 2) % banks);
+    port_starvation(1, FLOOD_INCREMENT, 1 % banks, (1 + banks / 2) % banks);
+    port_starvation(0, FLOOD_LOOKUP, 2 % banks, 2 % banks);
+    port_starvation(0, FLOOD_FREEING, 0, banks / 2);
+  endtask
+
+  // The flooding port offers a command to bank A in every cycle: increments
+  // of eight entries in turn, lookups, or decrements that free entries. From
+  // 100 cycles on, the other port offers lookups of bank B, a few cycles
+  // apart, or of bank A back to back when B is A. Each must be accepted
+  // within 4 cycles of its offer. The flood stops after 600 cycles without
+  // an acceptance.
+  //
+  // Increments of a single entry do not fill the bank's input queue, because
+  // the bypass and combining retire them at one a cycle, so the increments
+  // go to entries in different buckets, which retire one per two cycles.
+  task automatic port_starvation(int flooding, int kind, int bank_a, int bank_b);
+    logic [FINGERPRINT_BITS-1:0] freeing [$];
+    logic [FINGERPRINT_BITS-1:0] counted [$];
+    int                          buckets [$];
+    int                          waiting;
+    int                          offers;
+    longint                      flood_start;
+    longint                      accepted_before;
+    longint                      accepted_in_flood;
+    bit                          flood_on;
+    bit                          queued;
+    string                       name;
+    waiting = 1 - flooding;
+    name = kind == FLOOD_INCREMENT ? $sformatf("increments of eight entries of bank %0d", bank_a)
+         : kind == FLOOD_LOOKUP    ? $sformatf("lookups of bank %0d", bank_a)
+         :                           $sformatf("freeing decrements of bank %0d", bank_a);
+
+    if (kind == FLOOD_FREEING) begin
+      fresh_buckets(bank_a, 250, buckets);
+      foreach (buckets[i]) begin
+        freeing.push_back(make_fingerprint(bank_a, buckets[i]));
+        send(i % 2, OP_INSERT, freeing[i]);
+      end
+    end else if (kind == FLOOD_INCREMENT) begin
+      fresh_buckets(bank_a, 8, buckets);
+      foreach (buckets[i]) begin
+        counted.push_back(make_fingerprint(bank_a, buckets[i]));
+        send(i % 2, OP_INSERT, counted[i]);
+      end
+    end
+    wait_quiet();
+
+    flood_on          = 1;
+    queued            = 0;
+    offers            = 0;
+    flood_start       = cycle;
+    accepted_before   = 0;
+    accepted_in_flood = 0;
+    forever begin
+      @(posedge core_clk);
+      if (flood_on && port_queue[flooding].size() < 2) begin
+        if (kind == FLOOD_INCREMENT) begin
+          send(flooding, OP_INCREMENT, counted[0]);
+          counted.push_back(counted.pop_front());
+        end else if (kind == FLOOD_LOOKUP)
+          send(flooding, OP_LOOKUP, make_fingerprint(bank_a, below(256)));
+        else if (freeing.size() > 0)
+          send(flooding, OP_DECREMENT, freeing.pop_front());
+      end
+
+      if (!queued && cycle - flood_start >= 100) begin
+        for (int i = 0; i < STARVATION_OFFERS; i++) begin
+          send(waiting, OP_LOOKUP, make_fingerprint(bank_b, below(256)));
+          if (bank_b != bank_a)
+            idle(waiting, below(4));
+        end
+        offers = STARVATION_OFFERS;
+        longest_accept_wait[waiting] = 0;
+        accepted_before = accepted_on_port[waiting];
+        queued = 1;
+      end
+      if (!queued)
+        continue;
+
+      if (flood_on)
+        accepted_in_flood = accepted_on_port[waiting] - accepted_before;
+      if (port_queue[waiting].size() == 0 && !(presenting[waiting] && !accepted_last[waiting]))
+        break;
+      if (flood_on && presenting[waiting] && !accepted_last[waiting]
+          && cycle - offered_at[waiting] > STARVATION_GIVE_UP)
+        flood_on = 0;
+    end
+    port_queue[flooding].delete();
+    wait_quiet();
+
+    $display("hotspot: port %0d beside %s on port %0d: %0d of %0d commands accepted during the flood, longest wait %0d cycles",
+             waiting, name, flooding, accepted_in_flood, offers, longest_accept_wait[waiting]);
+    if (longest_accept_wait[waiting] > STARVATION_BOUND)
+      fail($sformatf("port %0d waited %0d cycles for acceptance beside %s on port %0d, more than %0d",
+                     waiting, longest_accept_wait[waiting], name, flooding, STARVATION_BOUND));
   endtask
 
   // ==========================================================================
@@ -2119,7 +2351,8 @@ module refcount_tracker_tb;
     longint start_cycle;
     longint held_from;
 
-    make_hot_set(2400, 3);
+    // Three banks hold only 2,304 entries at three a bucket
+    make_hot_set(2400, banks > 3 ? 3 : 4);
 
     // Decrements to count 1 with the free port held
     for (int i = 0; i < 96; i++) begin
@@ -2224,7 +2457,85 @@ module refcount_tracker_tb;
              int'((board.freed - start_freed) * 1000 / (cycle - start_cycle)));
     if (board.freed - start_freed != entries.size())
       fail($sformatf("decrement storm freed %0d entries, expected %0d", board.freed - start_freed, entries.size()));
+
+    freeing_burst();
     check_offers_held();
+  endtask
+
+  // Bank of a port's decrement on a turn of the freeing burst. Three banks
+  // share the burst at a time, port 0 taking them in the order 0, 2, 1 and
+  // port 1 in the order 1, 0, 2, so the ports never meet. With six banks
+  // the burst moves to banks 3 to 5 every 60 turns and back. An even spread
+  // over six banks would ask a bank for only one freeing decrement in six
+  // cycles, which even a bank that frees one in four cycles keeps up with.
+  localparam int BURST_GROUP_TURNS = 60;
+
+  function automatic int burst_bank(int port, int turn);
+    int group;
+    group = (turn / BURST_GROUP_TURNS) % (banks / 3);
+    return 3 * group + (2 * (turn % 3) + port) % 3;
+  endfunction
+
+  localparam int BURST_ENTRIES = 200;
+  localparam int BURST_WARM_UP = 20;
+  localparam int BURST_WINDOW  = 300;
+  localparam int BURST_LEAST   = 950;
+
+  // Entries at count 1 in distinct buckets of every bank, then a decrement
+  // of the next entry offered on both ports in every cycle. The free port
+  // takes one free command a cycle, so commands and free commands must each
+  // reach 0.95 a cycle over the window (interface, section 7).
+  task automatic freeing_burst();
+    logic [FINGERPRINT_BITS-1:0] entries [MAX_BANKS][$];
+    int                          buckets [$];
+    int                          bank;
+    bit                          filled;
+    longint                      start_accepted;
+    longint                      start_freed;
+    longint                      start_on_port [2];
+    longint                      start_cycle;
+    int                          command_rate;
+    int                          free_rate;
+
+    reg_write(REG_CLEAR, 32'h1);
+    wait_clear_done();
+    for (int b = 0; b < banks; b++) begin
+      fresh_buckets(b, BURST_ENTRIES, buckets);
+      foreach (buckets[i])
+        entries[b].push_back(make_fingerprint(b, buckets[i]));
+    end
+    for (int i = 0; i < BURST_ENTRIES; i++)
+      for (int b = 0; b < banks; b++)
+        send((i + b) % 2, OP_INSERT, entries[b][i]);
+    wait_quiet();
+
+    filled = 1;
+    for (int turn = 0; filled; turn++)
+      for (int p = 0; p < 2; p++) begin
+        bank = burst_bank(p, turn);
+        if (entries[bank].size() == 0)
+          filled = 0;
+        else
+          send(p, OP_DECREMENT, entries[bank].pop_front());
+      end
+    wait_cycles(BURST_WARM_UP);
+    start_accepted   = board.accepted;
+    start_freed      = board.freed;
+    start_on_port[0] = accepted_on_port[0];
+    start_on_port[1] = accepted_on_port[1];
+    start_cycle      = cycle;
+    wait_cycles(BURST_WINDOW);
+    command_rate = int'((board.accepted - start_accepted) * 1000 / (cycle - start_cycle));
+    free_rate    = int'((board.freed - start_freed) * 1000 / (cycle - start_cycle));
+    $display("backpressure: freeing burst on %0d banks at %0d commands and %0d free commands per 1000 cycles (port 0 %0d, port 1 %0d commands in %0d cycles)",
+             banks, command_rate, free_rate, accepted_on_port[0] - start_on_port[0],
+             accepted_on_port[1] - start_on_port[1], cycle - start_cycle);
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+    wait_quiet();
+    if (command_rate < BURST_LEAST || free_rate < BURST_LEAST)
+      fail($sformatf("freeing burst at %0d commands and %0d free commands per 1000 cycles, below %0d",
+                     command_rate, free_rate, BURST_LEAST));
   endtask
 
   // ==========================================================================
@@ -2492,8 +2803,10 @@ module refcount_tracker_tb;
       end
     join
 
-    // No access completes across a reset of either side
-    if (result == AHB_OKAY && done_at > reset_at + HCLK_PERIOD_NS)
+    // No access completes across a reset of the hclk domain. One that the
+    // core domain made before a core reset may complete OKAY, within four
+    // hclk periods of the assertion.
+    if (result == AHB_OKAY && done_at > reset_at + (host ? HCLK_PERIOD_NS : 4.0 * HCLK_PERIOD_NS))
       fail($sformatf("register write completed %0.1f ns after a reset was asserted in its transfer", done_at - reset_at));
     if (core)
       wanted = result == AHB_OKAY && done_at > reset_at + RESET_NS ? written : 32'h0;
@@ -2810,7 +3123,7 @@ module refcount_tracker_tb;
     if (random_state == 0)
       random_state = 1;
     case (test_name)
-      "saturation": cycle_limit = 1_200_000;
+      "saturation": cycle_limit = 1_600_000;
       "workload":   cycle_limit = 40_000;
       default:      cycle_limit = 150_000;
     endcase
