@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# simulation.mk    Testbench and four-state reset check in Poppy
+# simulation.mk    Testbench and reset checks in Poppy
 # ----------------------------------------------------------------------------
 
 TOP   ?= refcount_tracker
@@ -10,9 +10,12 @@ POPPY_THREADS ?= 4
 POPPY_CPUS    ?= 0-3
 POPPY_SEED    ?= 1
 
-# RTL in the order that design.json gives, then the macro and clock-gate models
+# RTL in the order that design.json gives, then the macro and clock-gate models.
+# RTL_DIR builds the bench and the reset crossing check from another RTL folder.
 POPPY_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 POPPY_MODELS := sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
+RTL_DIR      ?= rtl
+RTL_FROM_DIR  = $(patsubst rtl/%,$(RTL_DIR)/%,$(POPPY_RTL))
 
 # Poppy's default timescale is 1ns/1ns. The core clock's half period of
 # 0.417 ns then rounds to zero delay, and a clock generator wakes itself
@@ -26,7 +29,11 @@ XCHECK_BENCH := tb/reset_xcheck_tb.sv
 XCHECK_TOP   := reset_xcheck_tb
 XCHECK_LIMIT := 600
 
-.PHONY: bench-simulator reset-xcheck reset-xcheck-mutant
+CROSSING_BENCH := tb/ahb_master.sv tb/reset_crossing_tb.sv
+CROSSING_TOP   := reset_crossing_tb
+CROSSING_LIMIT := 600
+
+.PHONY: bench-simulator reset-xcheck reset-xcheck-mutant reset-crossing
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -40,25 +47,28 @@ BENCH_PERIOD ?= $(shell python3 -c 'import json; print(*[c["period_ns"] for c in
 BENCH_LISTED := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # Every run of tb/run.sh, the saturation run included, is taken from its list
-# so that the two never part. Each run goes twice: in four states with the
-# design starting at X, and with the design in two states from random
-# flip-flop and memory contents, as the Verilator build starts it.
+# so that the two never part, and so are the runs of its three-bank build.
+# Each run goes twice: in four states with the design starting at X, and
+# with the design in two states from random flip-flop and memory contents,
+# as the Verilator build starts it.
 bench-simulator:
 	@test -n "$(POPPY_RTL)" && test -n "$(BENCH_FILES)" && test -n "$(BENCH_TOP)" \
 	  || { echo "FAIL bench-simulator  design.json lists no RTL or bench files"; exit 1; }
 	@test -n "$(POPPY_TIMESCALE)" && test -n "$(BENCH_PERIOD)" \
 	  || { echo "FAIL bench-simulator  design.json gives no bench timescale or core_clk period"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(POPPY_RTL) $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	@printf '%s\n' $(RTL_FROM_DIR) $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
 	@sed -n '/^runs=($$/,/^)$$/{s/^ *"\(.*\)"$$/\1/p}' tb/run.sh > $(BENCH_DIR)/runs.txt
 	@test -s $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no runs found in tb/run.sh"; exit 1; }
+	@sed -n '/^runs_three_banks=($$/,/^)$$/{s/^ *"\(.*\)"$$/-GBANKS=3 \1/p}' tb/run.sh >> $(BENCH_DIR)/runs.txt
+	@grep -q '^-GBANKS=3 ' $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no three-bank runs found in tb/run.sh"; exit 1; }
 	@$(BENCH_LISTED) > $(BENCH_DIR)/listed.txt || { echo "FAIL bench-simulator  no bench runs in design.json"; exit 1; }
 	@while read -r run; do \
 	  grep -qxF -e "$$run" $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  '$$run' of design.json is not run by tb/run.sh"; exit 1; }; \
 	done < $(BENCH_DIR)/listed.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
-	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  name=$$(echo "$$run" | sed 's/^-GBANKS=\([0-9]\) /banks=\1,/; s/^+//; s/ +/,/g; s/,+/,/g'); \
 	  for start in unknown random; do \
 	    state=""; \
 	    [ $$start = random ] && state="--two-state=random:$(POPPY_SEED) --two-state-module $(TOP)"; \
@@ -106,6 +116,29 @@ reset-xcheck:
 	  echo "PASS reset-xcheck   no control output unknown after reset"; \
 	else \
 	  echo "FAIL reset-xcheck   exit $$status, see $(POPPY_DIR)/reset_xcheck.log"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Reset crossing check
+# ----------------------------------------------------------------------------
+
+# Resets in every cycle of a register transfer, against the bridge's clock
+# edges. Only exit code 0 with the pass line and no error passes.
+reset-crossing:
+	@test -n "$(POPPY_RTL)" || { echo "FAIL reset-crossing  design.json lists no RTL files"; exit 1; }
+	@test -n "$(POPPY_TIMESCALE)" || { echo "FAIL reset-crossing  design.json gives no bench timescale"; exit 1; }
+	@mkdir -p $(POPPY_DIR)
+	@printf '%s\n' $(RTL_FROM_DIR) $(POPPY_MODELS) $(CROSSING_BENCH) > $(POPPY_DIR)/reset_crossing.f
+	@timeout $(CROSSING_LIMIT) $(POPPY) -f $(POPPY_DIR)/reset_crossing.f --top $(CROSSING_TOP) \
+	  > $(POPPY_DIR)/reset_crossing.log 2>&1; \
+	status=$$?; \
+	grep -e '^CROSSING ERROR' -e '^trials:' -e '^results:' -e '^crossing:' $(POPPY_DIR)/reset_crossing.log; \
+	if [ $$status -eq 0 ] && grep -q '^RESET CROSSING PASS$$' $(POPPY_DIR)/reset_crossing.log \
+	   && ! grep -q '^\(ERROR\|FATAL\)\|poppy: error\|CROSSING ERROR\|BENCH ERROR' $(POPPY_DIR)/reset_crossing.log; then \
+	  echo "PASS reset-crossing  bridge signals change only on their own clock or reset"; \
+	else \
+	  echo "FAIL reset-crossing  exit $$status, see $(POPPY_DIR)/reset_crossing.log"; \
 	  exit 1; \
 	fi
 
