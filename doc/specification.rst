@@ -74,23 +74,23 @@ reaching zero per cycle. A hot fingerprint is combined in the conflict queue
 (section 5.4), which lets its bank retire up to four updates of it in one
 read-modify-write.
 
-With 30% of the commands incrementing one fingerprint, the block accepts
-1,422 commands per 1,000 cycles. The figure comes from the hotspot run
-(``+test=hotspot``, seed 1) of the Verilator build in ``tb/run.sh``, over
-its 8,000-cycle window, and the causes below from that build's stall
-counters. The hot bank receives 0.3 + 0.7 / 6 = 0.417 of the commands, and
-its record port sets the rate. The bank issues an update in 99% of the
-slots that one update per two cycles allows, and retires 0.594 commands a
-cycle. The hot increments are combined only 1.32 to an update, because a
-conflict queue group issues as soon as the record port is free, and an
-increment that finds its fingerprint in flight and the port free issues
-alone through the bypass (rule 3 of section 5.3). The other 30% of the
-bank's commands are updates of other fingerprints, one to an update.
-``cmdN_ready`` does not depend on the command offered, so the hot bank's
-full input queue holds both ports for every bank, and the block rate is
-0.594 / 0.417 = 1.42 commands a cycle. The other five banks stand empty in 77%
-to 81% of the cycles. Two commands a cycle would need 2.25 hot increments
-to an update.
+With 30% of the commands incrementing one fingerprint, the block accepts 1,438
+commands per 1,000 cycles. The figure comes from the hotspot run
+(``+test=hotspot``, seed 1) of the Verilator build in ``tb/run.sh``, over its
+8,000-cycle window, and the causes below from that build's stall counters. The
+hot bank receives 0.3 + 0.7 / 6 = 0.417 of the commands, and its record port
+sets the rate. The bank issues an update in 98% of the slots that one update
+per two cycles allows, and retires 0.600 commands a cycle. The hot increments
+are combined only 1.38 to an update, because a conflict queue group issues as
+soon as the record port is free, and an increment that finds its fingerprint
+in flight and the port free issues alone through the bypass (rule 3 of section
+5.3). The other 30% of the bank's commands are updates of other fingerprints,
+one to an update. ``cmdN_ready`` does not depend on the command offered, so
+the hot bank's full input queue holds both ports for every bank, and the block
+rate is 0.600 / 0.417 = 1.44 commands a cycle. The other five banks stand
+empty in 77% to 82% of the cycles. The two ports take turns at the hot bank's
+last input-queue credit, so each is held about equally. Two commands a cycle
+would need 2.25 hot increments to an update.
 
 The counters of the hot bank over the window are given in the table below.
 Only the record port sets the rate, and it is full because combining stays
@@ -101,18 +101,18 @@ far below its limit.
    ============================== ===================== ========= =========
    Resource                       Measured              Capacity  Limits
    ============================== ===================== ========= =========
-   Record port                    3,955 updates         4,000     yes
-   Combining                      3,322 hot increments  4 to an   through
-                                  in 2,525 updates      update    the port
-   Group limit of four            22 groups of four,    4         no
-                                  21 increments past a
+   Record port                    3,935 updates         4,000     yes
+   Combining                      3,500 hot increments  4 to an   through
+                                  in 2,534 updates      update    the port
+   Group limit of four            35 groups of four,    4         no
+                                  35 increments past a
                                   full group
    Conflict queue depth           3 entries at most     8         no
-   Egress credits                 32 cycles of input    8 + 2     no
+   Egress credits                 53 cycles of input    8 + 4     no
                                   queue wait            a bank
    Command ports                  ``cmd1_ready`` low    8,000     follows
-                                  3,680 cycles,         cycles    the bank
-                                  ``cmd0_ready`` 942
+                                  2,264 cycles,         cycles    the bank
+                                  ``cmd0_ready`` 2,231
    ============================== ===================== ========= =========
 
 3. Units
@@ -571,19 +571,24 @@ table shows.
    ================================= ======== ===================================
    Macro clock pins                  -50 ps   Gives the D stage time, and meets
                                               the macros' input hold (section 7.2)
-   Ready and credit registers of     +35 ps   The command inputs reach them
-   ``command_ingress``, and the               through the bank select and the
-   free egress registers that take            credit check, and ``free_ready``
-   ``free_ready``                             through the pick
+   Ready, credit and bank-valid      +35 ps   The command inputs reach them
+   registers of ``command_ingress``           through the bank select and the
+                                              credit check
+   Free egress registers that        +25 ps   ``free_ready`` reaches them through
+   ``free_ready`` steps                       the pick. Its inputs keep 10 ps
+                                              more hold, so they are built less
+                                              late
    ================================= ======== ===================================
 
 The port budgets count from the mean clock arrival at the registers. The
 ready and credit registers sat 37 ps ahead of that mean in the first
 layouts, which the 5% derate on the 500 ps tree made a loss of about 90 ps
 on the command-input paths. Built 35 ps late, they meet setup with the
-turn at the last credit (section 3) in the credit check, and the paths that
-start at them keep over 150 ps. The offsets are set as clock
-latencies on the pins before the tree is built, and removed after.
+turn at the last credit (section 3) in the credit check. In run 008 the
+paths that start at the ready and credit registers keep over 120 ps, and
+those from the bank-valid registers, which cross the die to the banks, over
+60 ps. The offsets are set as clock latencies on the pins before the tree is
+built, and removed after.
 
 7. Timing
 =========

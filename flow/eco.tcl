@@ -31,6 +31,46 @@ report_checks -path_delay min -group_path_count 10 -format end
 
 # Only the nets whose pins change are routed anew
 global_route -start_incremental
+
+# Hold buffers went in on estimated wires, and on extracted wires some ends
+# keep far more hold slack than they need, while the same buffers cost them
+# setup. On an end under the setup margin, the hold buffers in a chain at
+# its data pin are taken out, the nearest first, while the hold slack left
+# covers the hold margin, the ports' extra margin and the speed that the
+# setup repair below may still give the path. Each buffer's delay is read
+# from its own arrivals at the fast corner.
+set unpadded 0
+set unpad_floor [expr {$hold_margin + $port_hold_margin + $unpad_reserve}]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $eco_setup_margin] {
+  set end_pin [get_property $path_end endpoint]
+  if {[get_property $end_pin direction] ne "input"} {
+    continue
+  }
+  set hold_slack [get_property $end_pin slack_min]
+  set pin $end_pin
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set buffer [get_cells -of_objects $driver]
+    if {![string match hold* [get_full_name $buffer]]
+        || [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1} {
+      break
+    }
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set delay [expr {max([get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$hold_slack - $delay < $unpad_floor} {
+      break
+    }
+    remove_buffers $buffer
+    set hold_slack [expr {$hold_slack - $delay}]
+    incr unpadded
+  }
+}
+puts "Hold buffers taken out of ends under the setup margin: $unpadded"
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
