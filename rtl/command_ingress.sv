@@ -55,7 +55,9 @@ module command_ingress
   logic                    ready_q;
   logic                    ready_next;
   logic [BANKS-1:0][1:0]   credit_return;
-  logic [BANKS-1:0]        credit_left;
+  logic [BANKS-1:0]        room_none_taken;
+  logic [BANKS-1:0]        room_one_taken;
+  logic [BANKS-1:0]        room_two_taken;
   logic [BANKS-1:0]        last_room;
   logic [BANKS-1:0]        some_room;
   logic                    my_turn;
@@ -120,26 +122,22 @@ module command_ingress
     end
   end
 
-  // The sum of the returns is formed from registers, and this cycle's takes,
-  // which arrive late from the bank select, only choose among the results
+  // The sums and the room checks come from registers, and this cycle's
+  // takes, which arrive late from the bank select, only choose among them.
+  // A port may take a credit while two would remain after the takes, or one
+  // in its turn.
   assign my_turn = last_turn_q == 1'(PORT);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credits_base[b] = credits[b] + CREDIT_BITS'(credit_return[b][0]) + CREDIT_BITS'(credit_return[b][1]);
+      credits_base[b]    = credits[b] + CREDIT_BITS'(credit_return[b][0]) + CREDIT_BITS'(credit_return[b][1]);
+      room_none_taken[b] = credits_base[b] >= CREDIT_BITS'(1) + CREDIT_BITS'(!my_turn);
+      room_one_taken[b]  = credits_base[b] >= CREDIT_BITS'(2) + CREDIT_BITS'(!my_turn);
+      room_two_taken[b]  = credits_base[b] >= CREDIT_BITS'(3) + CREDIT_BITS'(!my_turn);
       case ({take[b], other_take[b]})
-        2'b00: begin
-          credits_next[b] = credits_base[b];
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(1) + CREDIT_BITS'(!my_turn);
-        end
-        2'b11: begin
-          credits_next[b] = credits_base[b] - CREDIT_BITS'(2);
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(3) + CREDIT_BITS'(!my_turn);
-        end
-        default: begin
-          credits_next[b] = credits_base[b] - CREDIT_BITS'(1);
-          credit_left[b]  = credits_base[b] >= CREDIT_BITS'(2) + CREDIT_BITS'(!my_turn);
-        end
+        2'b00:   credits_next[b] = credits_base[b];
+        2'b11:   credits_next[b] = credits_base[b] - CREDIT_BITS'(2);
+        default: credits_next[b] = credits_base[b] - CREDIT_BITS'(1);
       endcase
     end
   end
@@ -173,8 +171,15 @@ module command_ingress
     end
   end
 
-  // Ready
-  assign ready_next = port_enable & ~clearing & (&credit_left);
+  // Ready. Each port takes from one bank at most, and a check that holds
+  // after two takes also holds after one, so each take only has to be
+  // matched against the room of its own bank.
+  assign ready_next = port_enable
+                    & ~clearing
+                    & (&room_none_taken)
+                    & ~(|(take & ~room_one_taken))
+                    & ~(|(other_take & ~room_one_taken))
+                    & ~(|(take & other_take & ~room_two_taken));
 
   // Cleared by the synchronizer output, so ready falls in the cycle the reset
   // is asserted and the port is still driven straight from a register

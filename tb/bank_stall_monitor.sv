@@ -80,15 +80,33 @@ module bank_stall_monitor
   // Banks
   // --------------------------------------------------------------------------
 
+  // Room of one bank for an ingress after this cycle's takes
+  function automatic bit room_left(logic take, logic other_take, logic none_taken, logic one_taken,
+                                   logic two_taken);
+    if (take && other_take)
+      return two_taken;
+    if (take || other_take)
+      return one_taken;
+    return none_taken;
+  endfunction
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     always begin
       @(negedge clock);
       #(SETTLE_NS);
       if (window) begin
         // Credits that will hold cmdN_ready low at the next edge
-        if (!refcount_tracker_tb.dut.u_command_ingress0.credit_left[b])
+        if (!room_left(refcount_tracker_tb.dut.u_command_ingress0.take[b],
+                       refcount_tracker_tb.dut.u_command_ingress0.other_take[b],
+                       refcount_tracker_tb.dut.u_command_ingress0.room_none_taken[b],
+                       refcount_tracker_tb.dut.u_command_ingress0.room_one_taken[b],
+                       refcount_tracker_tb.dut.u_command_ingress0.room_two_taken[b]))
           short_of_credit[b][0]++;
-        if (!refcount_tracker_tb.dut.u_command_ingress1.credit_left[b])
+        if (!room_left(refcount_tracker_tb.dut.u_command_ingress1.take[b],
+                       refcount_tracker_tb.dut.u_command_ingress1.other_take[b],
+                       refcount_tracker_tb.dut.u_command_ingress1.room_none_taken[b],
+                       refcount_tracker_tb.dut.u_command_ingress1.room_one_taken[b],
+                       refcount_tracker_tb.dut.u_command_ingress1.room_two_taken[b]))
           short_of_credit[b][1]++;
 
         if (!refcount_tracker_tb.dut.gen_bank[b].u_bank.u_issue.queue_valid)
