@@ -571,24 +571,22 @@ table shows.
    ================================= ======== ===================================
    Macro clock pins                  -50 ps   Gives the D stage time, and meets
                                               the macros' input hold (section 7.2)
-   Ready, credit and bank-valid      +35 ps   The command inputs reach them
+   Ready, credit and bank-valid      +25 ps   The command inputs reach them
    registers of ``command_ingress``           through the bank select and the
                                               credit check
    Free egress registers that        +25 ps   ``free_ready`` reaches them through
-   ``free_ready`` steps                       the pick. Its inputs keep 10 ps
-                                              more hold, so they are built less
-                                              late
+   ``free_ready`` steps                       the pick
    ================================= ======== ===================================
 
 The port budgets count from the mean clock arrival at the registers. The
 ready and credit registers sat 37 ps ahead of that mean in the first
 layouts, which the 5% derate on the 500 ps tree made a loss of about 90 ps
-on the command-input paths. Built 35 ps late, they meet setup with the
-turn at the last credit (section 3) in the credit check. In run 008 the
-paths that start at the ready and credit registers keep over 120 ps, and
-those from the bank-valid registers, which cross the die to the banks, over
-60 ps. The offsets are set as clock latencies on the pins before the tree is
-built, and removed after.
+on the command-input paths. Built 25 ps late, they meet setup. In run 008
+the paths that start at the ready and credit registers keep over 110 ps,
+and those from the bank-valid registers, which cross the die to the banks,
+over 70 ps. The late registers lie at most 33 ps (4.0% of the period) from
+the mean arrival of the port registers. The offsets are set as clock
+latencies on the pins before the tree is built, and removed after.
 
 7. Timing
 =========

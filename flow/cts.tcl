@@ -45,17 +45,15 @@ set_clock_latency -$macro_clock_lead $macro_pins
 # Those paths are the longest from any port, and in run 005 the paths that
 # start at these registers had 73 ps or more to spare.
 set late_pins {}
-foreach {pattern delay} $late_clock_registers {
-  set pins {}
+foreach pattern $late_clock_registers {
   foreach cell [get_cells $pattern] {
-    lappend pins [get_pins [get_full_name $cell]/CLK]
+    lappend late_pins [get_pins [get_full_name $cell]/CLK]
   }
-  if {[llength $pins] == 0} {
-    error "no register matches $pattern"
-  }
-  set_clock_latency $delay $pins
-  lappend late_pins {*}$pins
 }
+if {[llength $late_pins] == 0} {
+  error "no register matches $late_clock_registers"
+}
+set_clock_latency $late_clock_delay $late_pins
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance {*}$::env(CTS_ARGS)

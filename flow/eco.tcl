@@ -117,6 +117,14 @@ foreach {cell twin} $recover_cells {
 puts "Threshold recovery: $recovered SLVT cells with $recover_slack ps or more of setup slack moved to LVT"
 report_worst_slack -max
 report_worst_slack -min
+
+# A path that held several of the swapped cells can fall under the margin.
+# Sizes and thresholds alone mend it, so no cell is added after the hold
+# repair.
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "size vt_swap"
+report_worst_slack -max
+report_worst_slack -min
+
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -173,17 +173,11 @@ set clock_buffer_distance 100
 set macro_clock_lead      50
 set macro_gate_cell       ICGx4_ASAP7_75t_R
 
-# Registers at the end of the longest port paths run late, as pattern and
-# delay (ps): the command ports' bank select and credit check, and the free
-# port's ready. The free port's inputs also keep extra hold (below), so its
-# registers are built less late.
-set late_clock_registers  {
-  u_command_ingress*.ready_q*   35
-  u_command_ingress*.credits*   35
-  u_command_ingress*.bank_valid* 35
-  u_free_egress.nonempty*       25
-  u_free_egress.read_pointer*   25
-}
+# Registers at the end of the longest port paths run this much late: the
+# command ports' bank select and credit check, and the free port's ready
+set late_clock_registers  {u_command_ingress*.ready_q* u_command_ingress*.credits* u_command_ingress*.bank_valid*
+                           u_free_egress.nonempty* u_free_egress.read_pointer*}
+set late_clock_delay      25
 
 # ----------------------------------------------------------------------------
 # Repair
