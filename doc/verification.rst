@@ -12,11 +12,10 @@ Reference-count tracker: verification
 The testbench ``refcount_tracker_tb`` checks the tracker at its ports and
 registers against a transaction-level reference model. It is written from
 *Reference-count tracker: interface* alone and never looks inside the
-design, which stands once, as ``dut``. The bench's parameter ``BANKS`` sets
-the design's bank count. It is 6 by default and in every build of the
-sign-off list, and 3 in the build of section 2.13. The bank count is read
-from the ID register at the start of every run, so the model follows the
-design.
+design, which stands once, as ``dut``, with ``BANKS`` at its default. The
+build of section 2.13 compiles a copy of the top level whose default is 3.
+The bank count is read from the ID register at the start of every run, so
+the model follows the design.
 
 The bench is built from the files in the table below.
 
@@ -778,12 +777,13 @@ corrected, so the lookups that follow count nothing more.
 2.13 Three banks
 ----------------
 
-After the runs of the sign-off list, ``tb/run.sh`` builds the bench again with
-``BANKS`` set to 3, the smallest bank count of the specification
-(specification, section 1), and makes the hotspot and backpressure runs on it.
-These hold the waiting-port cases and the freeing burst, whose limits do not
-depend on the bank count. ``make bench`` makes the same two runs on a three-
-bank build of its own. The sign-off list and its build stay at six banks.
+After the runs of the sign-off list, ``tb/run.sh`` builds the bench again on a
+copy of ``rtl/refcount_tracker.sv`` in the build folder whose default
+``BANKS`` is 3, the smallest bank count of the specification (specification,
+section 1), and makes the hotspot and backpressure runs on it. These hold the
+waiting-port cases and the freeing burst, whose limits do not depend on the
+bank count. ``make bench`` makes the same two runs on a three-bank build of
+its own. The sign-off list and its build stay at six banks.
 
 The stall counters are sized for six banks and are left out of this build.
 Three banks hold only 2,304 fingerprints at three a bucket, so the

@@ -2,9 +2,7 @@
 // refcount_tracker_tb.sv    Self-checking testbench of the tracker
 // ----------------------------------------------------------------------------
 
-module refcount_tracker_tb #(
-  parameter int BANKS = 6
-);
+module refcount_tracker_tb;
 
   import refcount_pkg::*;
   import refcount_model_pkg::*;
@@ -111,9 +109,7 @@ module refcount_tracker_tb #(
   logic [8:0]                  scan_in = '0;
   logic [8:0]                  scan_out;
 
-  refcount_tracker #(
-    .BANKS (BANKS)
-  ) dut (.*);
+  refcount_tracker dut (.*);
 
   ahb_master #(
     .SAMPLE_NS (SAMPLE_NS)

@@ -87,7 +87,16 @@ for run in "${runs[@]}"; do
   run_bench "$build/obj/Vrefcount_tracker_tb" "$(echo "$run" | sed 's/^+//; s/ +/,/g')" $run
 done
 
-build_bench "$build/obj_banks3" "$build/build_banks3.log" -GBANKS=3
+# The bench sets no parameter of the design, so this build compiles a copy
+# of the top level whose default bank count is 3
+mkdir -p "$build/banks3"
+sed 's/^\(  parameter int BANKS = \)6$/\13/' "$rtl/refcount_tracker.sv" > "$build/banks3/refcount_tracker.sv"
+grep -q '^  parameter int BANKS = 3$' "$build/banks3/refcount_tracker.sv" \
+  || { echo "no bank count to set in $rtl/refcount_tracker.sv"; exit 1; }
+files_all=$files
+files=${files_all/$rtl\/refcount_tracker.sv/$build\/banks3\/refcount_tracker.sv}
+build_bench "$build/obj_banks3" "$build/build_banks3.log"
+files=$files_all
 for run in "${runs_three_banks[@]}"; do
   run_bench "$build/obj_banks3/Vrefcount_tracker_tb" "banks=3,$(echo "$run" | sed 's/^+//; s/ +/,/g')" $run
 done
