@@ -58,23 +58,31 @@ bench-simulator:
 	  || { echo "FAIL bench-simulator  design.json gives no bench timescale or core_clk period"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(RTL_FROM_DIR) $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	@mkdir -p $(BENCH_DIR)/banks3
+	@sed 's/^\(  parameter int BANKS = \)6$$/\13/' $(RTL_DIR)/refcount_tracker.sv > $(BENCH_DIR)/banks3/refcount_tracker.sv
+	@grep -q '^  parameter int BANKS = 3$$' $(BENCH_DIR)/banks3/refcount_tracker.sv \
+	  || { echo "FAIL bench-simulator  no bank count to set in $(RTL_DIR)/refcount_tracker.sv"; exit 1; }
+	@printf '%s\n' $(patsubst $(RTL_DIR)/refcount_tracker.sv,$(BENCH_DIR)/banks3/refcount_tracker.sv,$(RTL_FROM_DIR)) \
+	  $(POPPY_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/bench_banks3.f
 	@sed -n '/^runs=($$/,/^)$$/{s/^ *"\(.*\)"$$/\1/p}' tb/run.sh > $(BENCH_DIR)/runs.txt
 	@test -s $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no runs found in tb/run.sh"; exit 1; }
-	@sed -n '/^runs_three_banks=($$/,/^)$$/{s/^ *"\(.*\)"$$/-GBANKS=3 \1/p}' tb/run.sh >> $(BENCH_DIR)/runs.txt
-	@grep -q '^-GBANKS=3 ' $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no three-bank runs found in tb/run.sh"; exit 1; }
+	@sed -n '/^runs_three_banks=($$/,/^)$$/{s/^ *"\(.*\)"$$/banks=3 \1/p}' tb/run.sh >> $(BENCH_DIR)/runs.txt
+	@grep -q '^banks=3 ' $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  no three-bank runs found in tb/run.sh"; exit 1; }
 	@$(BENCH_LISTED) > $(BENCH_DIR)/listed.txt || { echo "FAIL bench-simulator  no bench runs in design.json"; exit 1; }
 	@while read -r run; do \
 	  grep -qxF -e "$$run" $(BENCH_DIR)/runs.txt || { echo "FAIL bench-simulator  '$$run' of design.json is not run by tb/run.sh"; exit 1; }; \
 	done < $(BENCH_DIR)/listed.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
-	  name=$$(echo "$$run" | sed 's/^-GBANKS=\([0-9]\) /banks=\1,/; s/^+//; s/ +/,/g; s/,+/,/g'); \
+	  name=$$(echo "$$run" | sed 's/^banks=3 /banks=3,/; s/^+//; s/ +/,/g; s/,+/,/g'); \
+	  list=$(BENCH_DIR)/bench.f; \
+	  case "$$run" in banks=3\ *) list=$(BENCH_DIR)/bench_banks3.f; run=$${run#banks=3 };; esac; \
 	  for start in unknown random; do \
 	    state=""; \
 	    [ $$start = random ] && state="--two-state=random:$(POPPY_SEED) --two-state-module $(TOP)"; \
 	    log=$(BENCH_DIR)/$$name.$$start.log; \
 	    begin=$$(date +%s.%N); \
-	    timeout $(BENCH_LIMIT) $(POPPY) $$state -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP) \
+	    timeout $(BENCH_LIMIT) $(POPPY) $$state -f $$list --top $(BENCH_TOP) \
 	      $$run +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
