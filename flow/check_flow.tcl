@@ -139,9 +139,14 @@ result router_drc [expr {$violations == 0 || ($violations > 0 && [listed routing
 # Slack on extracted wires
 # ----------------------------------------------------------------------------
 
-# The timer takes extracted parasitics only through a SPEF file
+# The timer takes extracted parasitics only through a SPEF file. The port
+# budgets count from the mean clock arrival, so the constraints are read
+# again on the extracted wires, and the SPEF after them, as the final stage
+# reads them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/check_flow.spef
+read_spef  $results_dir/check_flow.spef
+reload_constraints 0
 read_spef  $results_dir/check_flow.spef
 foreach side {max min} {
   set text [with_output_to_variable slack_report {report_worst_slack -$side -digits 2}]
