@@ -382,12 +382,14 @@ Without bank contention, a command accepted at edge 0 has its response valid
 from edge 8, so the receiver can take it at edge 8. A command meets no
 contention when its bank's queues and pipeline hold no other command or
 response, the response ports are ready and, for a decrement, the free port has
-taken the bank's free commands. Other banks' commands and waiting responses
-do not count, because the response of a command without contention is sent
-ahead of them. A bank retires one lookup per cycle and one update per
-two cycles, so the block sustains two commands per cycle, or BANKS / 2 if that
-is lower, while commands spread evenly over the banks and at most one count
-reaches zero per cycle.
+taken the bank's free commands. Other banks' commands and waiting responses do
+not count, because the response of a command without contention is sent ahead
+of them. When the response ports alone are not ready, the response of a
+command that meets no other contention keeps its place: it is offered next on
+the first response port that takes a response from edge 7 on. A bank retires
+one lookup per cycle and one update per two cycles, so the block sustains two
+commands per cycle, or BANKS / 2 if that is lower, while commands spread
+evenly over the banks and at most one count reaches zero per cycle.
 
 Commands held in a bank's conflict queue delay the bank's other buckets
 through the record port that all of them share, and through the egress credits
