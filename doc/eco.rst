@@ -15,7 +15,10 @@ of the 1.20 GHz base, which stay frozen. The revision is made by three
 timing ECO rounds on the routed database of the base, each a script in
 ``eco/`` that ``make eco`` runs in order. The base is taken from
 ``ECO_BASE`` (``build/flow`` by default) and the results are written to
-``ECO_DIR`` (``build/eco``), one folder for each round.
+``ECO_DIR`` (``build/eco``), one folder for each round. The base is run 008,
+the layout of the repaired RTL, and the rounds on it are given in section 6.
+Sections 4 and 5 keep the rounds on runs 004 and 007, the base of release
+1.0, made with the same scripts.
 
 The setup uncertainty stays at 25 ps, and every port budget scales with the
 period, as the functional constraints take the period from
@@ -52,8 +55,8 @@ touch adds an SLVT cell.
    ============================================ =========
    Item                                         Cells
    ============================================ =========
-   Standard cells of the base, run 007          141,612
-   Budget, 3%                                   4,248
+   Standard cells of the base, run 008          148,329
+   Budget, 3%                                   4,449
    ============================================ =========
 
 2. Rounds
@@ -319,7 +322,7 @@ the rule after it.
 5. Rounds on run 007
 ====================
 
-Run 007 is the base that ships. The rounds of commit ``7a74b64`` were run
+Run 007 is the base of release 1.0. The rounds of commit ``7a74b64`` were run
 on it with ``make eco-rounds`` at 8 threads; at 4 threads they gave the
 same figures. Timing is the flow's, on the round's own extracted wires;
 the sign-off command's figures follow in section 5.2. The rounds of
@@ -532,3 +535,48 @@ three ends, both ready registers among them) and was not kept either.
 The rounds of commit ``7a74b64`` (section 5) bound each clock edit by the
 port registers' distance from their mean instead, and win the time back
 by moving the ready registers' whole leaves and the branch above them.
+
+6. Rounds on run 008
+====================
+
+Run 008 is the base of the repaired RTL (commit ``eac81e7``). The scripts
+of the rounds are those of commit ``7a74b64``, unchanged, and ``make
+eco-gds`` ran them on it at 8 threads. Timing is the flow's, on each
+round's own extracted wires.
+
+.. table:: Functional mode at 800 ps, run 008
+
+   ============ ============ ============ ============ ============
+   Layout       Setup, slow  TNS, slow    Hold, slow   Hold, fast
+   ============ ============ ============ ============ ============
+   Base         -23.27 ps    -1,546.7 ps  +26.73 ps    +8.39 ps
+   Round 1      -2.32 ps     -2.3 ps      +12.54 ps    +8.39 ps
+   Round 2      +8.82 ps     0            +12.54 ps    +8.39 ps
+   Round 3      +8.82 ps     0            +12.54 ps    +8.39 ps
+   ============ ============ ============ ============ ============
+
+Round 1 swapped 1,958 cells to SLVT, none held back for hold, and left one
+end 2.32 ps late. Round 2 found 812 port registers at most 4.13% of the
+period (33.0 ps) from their clock's mean, made three clock buffers one
+flavour slower and resized one cell, which put the port registers at most
+4.35% (34.8 ps) from the mean. Four cells were placed and nine nets routed
+again. Round 3 found no end under the hold margin and changed nothing.
+
+.. table:: Touched instances, run 008
+
+   ======== ======= ======= ======== ====== ========= =====
+   Round    Added   Removed Resized  Moved  Vt swaps  Total
+   ======== ======= ======= ======== ====== ========= =====
+   Round 1  0       0       1,958    0      1,958     1,958
+   Round 2  0       0       1,962    0      1,958     1,962
+   Round 3  0       0       1,962    0      1,958     1,962
+   ======== ======= ======= ======== ====== ========= =====
+
+The budget is 4,449 instances (3% of the base's 148,329 standard cells),
+so 1.32% was used, and the revision has 13.2% SLVT cells. The netlist of
+each round was proved equal to the RTL by the equivalence tool (``make
+eco-equivalence-N``), and the grid and macro check passed after each
+round.
+
+No sign-off run has been made on the rounds on run 008. The revision's
+sign-off figures in section 5 are those of the rounds on run 007.

@@ -12,10 +12,10 @@ Reference-count tracker: integration
 The reference-count tracker is a hard block of the storage-array controller,
 placed once in the chip. It sits between the fingerprint engine, which abuts
 its west edge, and the extent allocator across the die, and it is configured
-over AHB-Lite. It is delivered as a routed ASAP7 layout with a die of
-358.94 x 317.52 um (core 356.78 x 315.36 um), in two steppings. Its ports and visible behaviour are given in
-*Reference-count tracker: interface*, and its architecture in
-*Reference-count tracker: specification*.
+over AHB-Lite. It is delivered as a routed ASAP7 layout with a die of 360.45 x
+318.87 um (core 358.29 x 316.71 um), in two steppings. Its ports and visible
+behaviour are given in *Reference-count tracker: interface*, and its
+architecture in *Reference-count tracker: specification*.
 
 2. Clocks
 =========
@@ -366,23 +366,16 @@ both.
 
 Each ECO round is a script on the routed base, delivered with a note of what
 it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
-run 007 (commit ``7a74b64``) touched 2,449 instances: 2,442 threshold swaps
-(four of them clock gates and four clock buffers), four other resizes (three
-of them leaf clock buffers sized down), one cell moved, and two hold delay
-cells added, no cell removed, and no supply wire or macro changed. At the
-slow corner, with the OCV derate taken off, the command ingresses' ready
-and credit registers and three of their bank-valid registers capture 9.5 to
-16.8 ps later than in the first stepping, and the free port's 48 output
-registers 2.4 to 11.8 ps sooner (its clock gate is SLVT). The rounds keep
-every register on a port path within 4.8% of the period (38.4 ps) of the
-port registers' mean clock arrival, from which the port budgets count,
-where the specification allows 5% (40 ps); the furthest, the command
-ingresses' credit registers, are 36.0 ps after the mean in the flow's
-timing. The second stepping's netlist, Liberty and SPEF therefore differ
-from the first, while its LEF, pins and scan order do not, and the chip
-must be timed with the views of the stepping it is built for
+run 008 touched 1,962 instances: 1,958 threshold swaps, three clock buffers
+one flavour slower and one other resize, with no cell added, moved or
+removed, and no supply wire or macro changed. The rounds keep every register
+on a port path within 4.8% of the period (38.4 ps) of the port registers'
+mean clock arrival, from which the port budgets count, where the
+specification allows 5% (40 ps); the furthest is 34.8 ps from the mean in
+the flow's timing. The second stepping's netlist, Liberty and SPEF therefore
+differ from the first, while its LEF, pins and scan order do not, and the
+chip must be timed with the views of the stepping it is built for
 (``build/views/base/`` and ``build/views/eco/``). The second stepping meets
-800 ps in the flow's timing (+3.45 ps setup, +4.94 ps hold at the fast
-corner) and in the sign-off command's slack check (+6.7 ps setup, +3.5 ps
-hold, recording run of commit ``2bb4e38``); its sign-off figures are given
-in *Reference-count tracker: 1.25 GHz timing ECO*, section 5.2.
+800 ps in the flow's timing (+8.82 ps setup at the slow corner, +8.39 ps hold
+at the fast corner), given in *Reference-count tracker: 1.25 GHz timing
+ECO*, section 6.

@@ -655,19 +655,19 @@ setup slack at 833.3 ps to its LVT twin. Those paths keep 67 ps at 800 ps,
 so none of them is a path of the revision. The ECO may touch at most 3% of
 the instances in all its rounds, so even if every touch adds an SLVT cell
 the revision stays below the limit, as the table below shows for the
-141,612 standard cells of run 007. The rounds on run 007 (commit
-``7a74b64``) used 2,449 instances and left 17.0% SLVT.
+148,329 standard cells of run 008. The rounds on run 008 used 1,962
+instances, 1,958 of them threshold swaps.
 
 .. table:: SLVT budget
 
    ========================================== ======= =========
    Item                                       Share   Cells
    ========================================== ======= =========
-   Limit                                      28%     39,651
-   Base, run 007                              15.2%   21,575
-   ECO instances, at most                     3%      4,248
-   After the ECO if every touch adds SLVT     18.2%   25,823
-   Room left below the limit                  9.8%    13,828
+   Limit                                      28%     41,532
+   Base, run 008                              11.9%   17,620
+   ECO instances, at most                     3%      4,449
+   After the ECO if every touch adds SLVT     14.9%   22,069
+   Room left below the limit                  13.1%   19,463
    ========================================== ======= =========
 
 8. Size and floorplan
@@ -694,9 +694,11 @@ first placement. The response egress carries the 8-entry buffers of section
    Synthesized                                                              33,200       80,300
    Shift-hold buffers, clock tree, repair                                                10,000
    Placed, estimate                                                         33,200       90,300
-   Synthesized, run 001 and later                                           36,347       106,239
+   Synthesized, runs 001 to 007                                             36,347       106,239
    Placed and routed, run 004                                               36,347       145,112
    Placed and routed, run 007                                               36,347       141,612
+   Synthesized, run 008                                                     36,979       111,518
+   Placed and routed, run 008                                               36,979       148,329
    ============================================= ====== ========== ======== ============ ========
 
 8.2 Area and core
@@ -789,26 +791,28 @@ is repeated with the measured cell area at the first placement, before the
 outline is frozen.
 
 The measured cell area is a third above the estimate, mostly in repair,
-hold buffers and the clock tree, so the frozen outline is larger than the
-estimate, as the next table shows. The tiles keep their size, and the
-growth goes to the west strip and the spine.
+hold buffers and the clock tree, so the outline is larger than the
+estimate. The floorplan derives it from the synthesized cell area with the
+growth measured at placement, so it follows the RTL: run 008 of the
+repaired RTL has the outline in the next table, and run 007 of release 1.0
+had a die of 358.94 x 317.52 um. The tiles keep their size, and the growth
+goes to the west strip and the spine.
 
-.. table:: Frozen outline
+.. table:: Outline of run 008
 
    ==================================== ============ ============
    Item                                 Width (um)   Height (um)
    ==================================== ============ ============
-   Die                                  358.94       317.52
-   Core                                 356.78       315.36
-   West strip                           36.02
-   Spine                                             46.21
+   Die                                  360.45       318.87
+   Core                                 358.29       316.71
+   West strip                           37.53
+   Spine                                             47.56
    ==================================== ============ ============
 
-The core is 112,514 um2 with an aspect of 1.13. Utilization is 65.9% after
-placement, which the floorplan check holds to 66%, and 67.4% on the routed
-database of run 004 and 67.2% on that of run 007. At the routed cell area, 66% would need a core of
-114,888 um2 (360.5 x 318.7 um at the same aspect), a die of 362.7 x
-320.8 um.
+The core is 113,474 um2 with an aspect of 1.13, and the die 114,937 um2,
+under the limit of 116,350 um2 that 66% of the routed area of run 004
+gives. Utilization is 65.9% after placement, which the floorplan check
+holds to 66%, and 67.3% on the routed database of run 008.
 
 9. Power grid and IR drop
 =========================
@@ -890,12 +894,13 @@ macros' Liberty share grows by 4% and their fixed 3 mW does not.
    ============================================================ =========
 
 The base is therefore closed to 2.80% on each rail, measured by the
-sign-off command at 1.20 GHz. Run 007, the base that ships, measures 2.52%
-on VDD and 1.93% on VSS in its recording whole sign-off run (commit
+sign-off command at 1.20 GHz. Run 007, the base of release 1.0, measures
+2.52% on VDD and 1.93% on VSS in its recording whole sign-off run (commit
 ``1b21405``). The revision, on the same grid at 1.25 GHz, measures 2.62%
 on VDD and 2.01% on VSS in its own recording run (commit ``2bb4e38``): the
 worst point is the base's, and its drop grew by 1.04, within the 1.07
-above.
+above. The drop of run 008, the base of the repaired RTL, and of its
+revision has not yet been measured.
 
 9.3 Diagnosis and measured drop
 -------------------------------

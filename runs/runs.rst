@@ -30,6 +30,15 @@ decided something stands beside this table.
    017   006, free port's hold alone        GDS            +1.2      0          +8.1     0          0         not read   not run
    007   017, closing ECO keeps 10 ps       GDS            +1.2      0          +8.1     0          0         75,637     2.32/1.83% (r)
    019   007, half-pitch M7 at the west end GDS            -15.7     -0.05      -5.1     0          0         not read   not run
+   020   repaired RTL, first layout         GDS            -11.3     -0.03      +6.2     not read   not read  76,600     not run
+   021   turn at the last credit            GDS            -81.7     -1.42      +9.0     not read   not read  76,266     not run
+   022   turn from a registered offer       GDS            -14.0     -0.06      +5.4     not read   not read  not read   not run
+   023   offer from the credit registers    GDS            -7.8      -0.02      +4.9     not read   not read  76,988     not run
+   024   023, late registers at 35 ps       GDS            -14.0     -0.04      +6.9     not read   not read  77,362     not run
+   025   024, needless hold buffers out     GDS            -4.5      -0.005     -0.7     not read   not read  not read   not run
+   026   ingress 35 ps, free egress 25 ps   GDS            +6.0      0          +5.7     not read   not read  not read   not run
+   027   shorter ready check, 25 ps         GDS            -15.7     -0.02      +8.5     not read   not read  76,397     not run
+   008   027, repair after recovery         GDS            +8.6      0          +8.4     0          0         76,397     not run
    ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
@@ -38,6 +47,9 @@ route, (r) the router's drop analysis with the sign-off's instance power,
 output probe, which inflated the command inputs' activity fivefold (run
 007 read 3.62/3.12% so; *Run 007: extra hold on the free port only*,
 section 3).
+Runs 020 to 027 are trials of run 008, the layout of the repaired RTL, and
+are recorded in *Run 008: base of the repaired RTL*. Their overflow and
+router figures were not read, and their databases were not kept.
 Runs 010 to 019 are trials of runs 005 to 007, named by their build
 folders. From run 006 on, the WNS is the flow's check of the routed
 database (``make check-flow``). Area
