@@ -555,6 +555,9 @@ round's own extracted wires.
    Round 3      +8.82 ps     0            +12.54 ps    +8.39 ps
    ============ ============ ============ ============ ============
 
+In scan shift (10 ns) setup kept over 5.2 ns at both corners, and hold
+equalled the functional mode's at each corner (``make eco-timing``).
+
 Round 1 swapped 1,958 cells to SLVT, none held back for hold, and left one
 end 2.32 ps late. Round 2 found 812 port registers at most 4.13% of the
 period (33.0 ps) from their clock's mean, made three clock buffers one

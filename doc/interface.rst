@@ -385,11 +385,13 @@ response, the response ports are ready and, for a decrement, the free port has
 taken the bank's free commands. Other banks' commands and waiting responses do
 not count, because the response of a command without contention is sent ahead
 of them. When the response ports alone are not ready, the response of a
-command that meets no other contention keeps its place: it is offered next on
-the first response port that takes a response from edge 7 on. A bank retires
-one lookup per cycle and one update per two cycles, so the block sustains two
-commands per cycle, or BANKS / 2 if that is lower, while commands spread
-evenly over the banks and at most one count reaches zero per cycle.
+command that meets no other contention keeps its place ahead of the other
+banks' responses: it is offered next on the first response port that takes a
+response from edge 7 on, unless the response of another such command waits
+too, and such responses take turns among themselves. A bank retires one lookup
+per cycle and one update per two cycles, so the block sustains two commands
+per cycle, or BANKS / 2 if that is lower, while commands spread evenly over
+the banks and at most one count reaches zero per cycle.
 
 Commands held in a bank's conflict queue delay the bank's other buckets
 through the record port that all of them share, and through the egress credits

@@ -308,8 +308,9 @@ it. The runs and what they cover are listed in the table below.
    ``+test=latency``        Single commands of every opcode on each port and  R9
                             bank, pairs to different banks on one edge,
                             updates beside a bucket whose held commands
-                            drain, and commands to an idle bank beside
-                            traffic in all the others
+                            drain, commands to an idle bank beside traffic
+                            in all the others, and lone commands beside
+                            held response ports
    ``+test=hazards``        Entries of the memory image taken to the count    Saturation,
                             limit, pairs on one fingerprint and on one bucket R5, R6,
                             at distances 0 to 5, combining groups, free       model cases
@@ -402,7 +403,7 @@ The RTL meets the bound of 10 cycles with no cycle to spare. Both copies
 put an update of an idle bucket that meets a booked edge into the conflict
 queue behind the held inserts, where it waits for them to drain.
 
-Last, commands to an idle bank are timed beside traffic in every other
+Then commands to an idle bank are timed beside traffic in every other
 bank. Each other bank holds two entries at a count of about 30, and both
 ports offer increments and decrements of these entries in every cycle,
 chosen at random. An entry below 24 is only incremented and one above 36
@@ -419,6 +420,48 @@ edge 8.
 The RTL of commit ``d89f0e4`` fails this case. Of 175 commands to bank 0 it
 offered 104 at edge 8, 63 at edge 9 and 8 at edge 10, and of 174 to bank 5,
 104, 58 and 12.
+
+Last, a command that meets no contention other than the response ports is
+sent while both ports are held, to check that its response keeps its place
+(interface, section 7). Each case first inserts an entry into a fresh
+bucket of bank P and waits until every command is answered. With
+``rsp0_ready`` and ``rsp1_ready`` low, lookups then go to two to five other
+banks, two to one bank on each edge, so that each of them meets contention
+in its own bank. Their responses fill both port registers and wait behind
+them. A lookup or an increment of the entry is sent to bank P alone on its
+edge, and at edge 9 to 12 of it one response port is made ready for one
+cycle. The response that this port offers next must be P's. The ports are
+then released, and every response is checked against the model. The run
+also fails if the other commands were not accepted in pairs, or if a port
+register was empty or fewer than three responses were waiting before the
+take.
+
+The eight cases are listed in the next table. The last column gives the
+response offered next on a copy of the RTL in which the mark of a prompt
+response is cleared in every cycle after it arrives, instead of when it
+leaves the buffer (mutant 96, section 3). The mark is then lost one cycle
+after the response arrives, and the round-robin pick among the banks
+decides. The RTL offered P's response next in every case.
+
+.. table:: Lone command beside held response ports
+
+   ====== ========= ========== ================= =============================
+   Bank P Command   Port that  Responses waiting Offered next with mutant 96
+                    takes one
+   ====== ========= ========== ================= =============================
+   0      lookup    0          4                 P's response
+   5      increment 0          6                 Response of bank 2
+   4      lookup    1          16                Response of bank 0
+   3      increment 1          20                Response of bank 5
+   2      lookup    0          12                Response of bank 4
+   1      increment 0          18                Response of bank 3
+   0      lookup    1          8                 Response of bank 3
+   5      increment 1          10                Response of bank 2
+   ====== ========= ========== ================= =============================
+
+On the copy the run prints ``latency: 1 of 8 lone commands offered next on
+the port that took a response while both were held`` and ends with
+``BENCH FAIL with 7 errors``. The case adds about 400 cycles to the run.
 
 2.3 Hazards
 -----------
@@ -927,9 +970,12 @@ first check caught eight more, as the next table shows.
    ============================================== =================================================
 
 The three survivors of both draws in runs ``rec_base`` and ``rec_eco`` are
-listed in the next table. Each is proved to change no output of the bank
-(section 3.1), but the sign-off command's own proof does not finish on a
-design of this size, so its check still counts them as survivors.
+listed in the next table. The draw of the repaired RTL (function checks of
+commit ``7170735``) leaves the same three mutants, numbered 18, 104 and 107
+there, and this section and section 3.1 name them by their earlier numbers.
+Each is proved to change no output of the bank (section 3.1, proved again
+on the repaired RTL), but the sign-off command's own proof does not finish
+on a design of this size, so its check still counts them as survivors.
 
 .. table:: Surviving mutants
 
@@ -952,6 +998,14 @@ design of this size, so its check still counts them as survivors.
    entry 0 stuck at 0 (mutant 106, bank 0,        because the bank combines only into an entry of
    control draw)                                  1 to 3 members. Proved to change no output
    ============================================== =================================================
+
+A later mutant check, on the RTL whose response egress sends prompt
+responses first, left one more survivor in control logic. It holds the
+condition ``pop[b] != '0`` that clears ``prompt_head`` in
+``rtl/response_egress.sv`` (line 247) at 1, and is numbered 96 in that
+draw. The latency run's case of a lone command beside held response ports
+(section 2.2) catches it. The mutant check has not been run again since
+that case was added.
 
 3.1 Proofs of surviving mutants
 -------------------------------

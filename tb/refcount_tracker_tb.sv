@@ -1014,6 +1014,8 @@ module refcount_tracker_tb;
     logic [FINGERPRINT_BITS-1:0] fingerprint;
     longint idle_latency;
     logic [3:0] opcodes [9];
+    bit kept_place;
+    int held_ports_passed;
     opcodes = '{OP_INSERT, OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_DECREMENT, OP_DECREMENT,
                 OP_DECREMENT, 4'd9};
 
@@ -1073,6 +1075,16 @@ module refcount_tracker_tb;
     drain_case();
     idle_bank_case(0, 2000);
     idle_bank_case(banks - 1, 2000);
+
+    // Lone command while both response ports are held
+    for (int c = 0; c < 8; c++) begin
+      held_ports_case((5 * c) % banks, c % 2 == 0 ? OP_LOOKUP : OP_INCREMENT, (c / 2) % 2,
+                      2 + c % (banks - 2), 1 + (c / 2) % 3, kept_place);
+      if (kept_place)
+        held_ports_passed++;
+    end
+    $display("latency: %0d of 8 lone commands offered next on the port that took a response while both were held",
+             held_ports_passed);
   endtask
 
   // Distinct buckets of a bank whose four ways are all blank in the model
@@ -1254,6 +1266,119 @@ module refcount_tracker_tb;
     if (late > 0)
       fail($sformatf("%0d of %0d commands to idle bank %0d without contention offered after edge 8",
                      late, watched_latencies.size(), idle_bank));
+  endtask
+
+  // Next edge, after the monitor has committed it
+  task automatic settle_edge();
+    @(posedge core_clk);
+    #(SAMPLE_NS);
+  endtask
+
+  // Both response ports are held and other banks' responses wait behind
+  // them when a lone command reaches an idle bank. Once one port takes a
+  // response at edge 9 or later, the response that this port offers next
+  // must be the lone command's (interface, section 7). The other banks get
+  // their commands in pairs on one edge, so that none of them is free of
+  // contention itself.
+  task automatic held_ports_case(int lone_bank, logic [3:0] opcode, int take_port, int waiting_banks, int pairs,
+                                 output bit kept_place);
+    logic [FINGERPRINT_BITS-1:0] entry;
+    int                          buckets [$];
+    int                          accepted_on_edge [longint];
+    int                          bank_on_edge [longint];
+    bit                          unpaired;
+    int                          lone_tag;
+    int                          next_tag;
+    int                          waiting;
+    int                          bank;
+    longint                      accepted;
+    longint                      take_edge;
+    string                       text;
+
+    fresh_buckets(lone_bank, 1, buckets);
+    entry = make_fingerprint(lone_bank, buckets[0]);
+    send(0, OP_INSERT, entry);
+    wait_quiet();
+
+    // Fill the response path
+    set_backpressure(0, 100);
+    for (int n = 0; n < waiting_banks; n++) begin
+      bank = (lone_bank + 1 + n) % banks;
+      for (int k = 0; k < pairs; k++) begin
+        send(0, OP_LOOKUP, make_fingerprint(bank, below(256)));
+        send(1, OP_LOOKUP, make_fingerprint(bank, below(256)));
+      end
+    end
+    wait_sent(200);
+    wait_cycles(12);
+
+    // Every waiting command must have shared its edge with one to its bank
+    unpaired = 0;
+    foreach (board.accepted_at[t]) begin
+      accepted = board.accepted_at[t];
+      bank     = model.bank_of(board.issued[t].fingerprint);
+      if (!accepted_on_edge.exists(accepted)) begin
+        accepted_on_edge[accepted] = 0;
+        bank_on_edge[accepted]     = bank;
+      end
+      accepted_on_edge[accepted]++;
+      if (bank != bank_on_edge[accepted])
+        unpaired = 1;
+    end
+    foreach (accepted_on_edge[e])
+      if (accepted_on_edge[e] != 2)
+        unpaired = 1;
+    if (unpaired)
+      fail($sformatf("held ports case of bank %0d: waiting commands not accepted in pairs to one bank", lone_bank));
+
+    // Lone command to the idle bank
+    send(below(2), opcode, entry);
+    kept_place = 0;
+    lone_tag   = -1;
+    for (int i = 0; i < 20 && lone_tag < 0; i++) begin
+      settle_edge();
+      foreach (board.issued[t])
+        if (board.issued[t].fingerprint == entry)
+          lone_tag = t;
+    end
+    if (lone_tag < 0) begin
+      fail($sformatf("held ports case of bank %0d: lone command not accepted", lone_bank));
+      set_backpressure(100, 100);
+      wait_quiet();
+      return;
+    end
+    accepted  = board.accepted_at[lone_tag];
+    take_edge = accepted + 9 + below(4);
+    waiting   = board.expected.num() - 1;
+
+    // One response taken on one port
+    while (cycle < take_edge - 1)
+      settle_edge();
+    if (!sampled_rsp_valid[0] || !sampled_rsp_valid[1] || waiting < 3)
+      fail($sformatf("held ports case of bank %0d: %0d responses waiting and port valids %b%b before the take",
+                     lone_bank, waiting, sampled_rsp_valid[1], sampled_rsp_valid[0]));
+    rsp_ready_percent[take_port] = 100;
+    settle_edge();
+    rsp_ready_percent[take_port] = 0;
+
+    next_tag = -1;
+    for (int i = 0; i < 6 && next_tag < 0; i++) begin
+      settle_edge();
+      if (sampled_rsp_valid[take_port])
+        next_tag = int'(sampled_rsp[take_port].tag);
+    end
+    kept_place = next_tag == lone_tag;
+    if (!kept_place) begin
+      if (next_tag < 0)
+        text = "nothing";
+      else
+        text = $sformatf("tag %03h of bank %0d", next_tag, model.bank_of(board.issued[next_tag].fingerprint));
+      fail($sformatf("held ports case: port %0d took a response at edge %0d of the lone opcode %0d to bank %0d (tag %03h, %0d others waiting) and then offered %s",
+                     take_port, take_edge - accepted, opcode, lone_bank, lone_tag, waiting, text));
+    end
+
+    set_backpressure(100, 100);
+    wait_quiet();
   endtask
 
   // ==========================================================================
