@@ -318,11 +318,11 @@ command line.
 
 .. table:: Make variables
 
-   ========= ========= ======================================================
-   Variable  Default   Meaning
-   ========= ========= ======================================================
-   THREADS   4         verifier threads
-   CPUS      0-3       cores the verifier is pinned to
-   LIMIT     300       seconds before a run is stopped and failed
-   BUILD     ../build/model   folder for generated files and logs
-   ========= ========= ======================================================
+   ========= =============== ======================================================
+   Variable  Default         Meaning
+   ========= =============== ======================================================
+   THREADS   4               verifier threads
+   CPUS      0-3             cores the verifier is pinned to
+   LIMIT     300             seconds before a run is stopped and failed
+   BUILD     ../build/model  folder for generated files and logs
+   ========= =============== ======================================================

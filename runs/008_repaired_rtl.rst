@@ -135,10 +135,33 @@ The ECO rounds on run 008 are recorded in *Reference-count tracker: 1.25 GHz
 timing ECO*, section 6. Their touch count, grid and macro checks and Vt mix
 pass (1,962 instances, 1.32%, and 13.2% SLVT after round 3).
 
-3. What failed or went unchecked
+3. Sign-off checks
+==================
+
+The sign-off command's slack and electrical checks alone (``signoff run
+signoff/refcount_tracker.toml --only slack,electrical -j 4``, commit
+``bc193e1``, 74 min) pass on run 008:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 4448 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        48 of 48 items passed, 4454 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+   figures: period_ns=0.8333 setup_slack_ns=0.011677 hold_slack_ns=0.010177
+
+Its slacks of the core clock in the functional mode are +11.7 ps of setup
+at the slow corner and +109.2 ps at the typical one, and +26.2 ps and
++15.8 ps of hold there. The function checks (``--only
+lock,design,bench,coverage,mutants``, commit ``17b40c5``) pass with 29 of
+30 mutants and 18 of 20 in control logic caught and 100% of lines and
+branches covered, and the gate-level runs (``--only gatesim``, commit
+``fb0e745``) pass 24 of 24.
+
+4. What failed or went unchecked
 ================================
 
-No sign-off run has been made on this layout. The static drop, the clock
-report, the scan shift simulation and the equivalence proof of run 008 are
-given in section 2 where they were run. The trials' routed databases were
-not kept.
+No whole sign-off run has been made on this layout, so the clock,
+constraint, routing, DRC, LVS, power and drop checks of the sign-off command
+have not run on it, and the design of the repaired RTL is not signed off.
+The trials' routed databases were not kept.
