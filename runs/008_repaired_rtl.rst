@@ -158,10 +158,21 @@ lock,design,bench,coverage,mutants``, commit ``17b40c5``) pass with 29 of
 branches covered, and the gate-level runs (``--only gatesim``, commit
 ``fb0e745``) pass 24 of 24.
 
+The power check alone (``--only power``, commit ``f3e78a2``) passes with
+214.8 mW on the workload (run 007: 213.3 mW). With its instance power, the
+router's drop analysis (``make grid-drop``) reads 12.9 mV (1.85%) on VDD and
+13.8 mV (1.97%) on VSS, both worst at a clock buffer of the spine at
+(82.2, 24.6) um, under the 2.80% that the base may have. On run 007 the
+sign-off command's ``ir`` check read about 0.2 points above this analysis.
+The map below uses the scale of the other runs' maps.
+
+.. image:: 008_drop_vdd.png
+
 4. What failed or went unchecked
 ================================
 
 No whole sign-off run has been made on this layout, so the clock,
-constraint, routing, DRC, LVS, power and drop checks of the sign-off command
-have not run on it, and the design of the repaired RTL is not signed off.
+constraint, routing, DRC, LVS and drop checks of the sign-off command have
+not run on it, and the design of the repaired RTL is not signed off. The
+drop above is the router's estimate.
 The trials' routed databases were not kept.
