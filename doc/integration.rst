@@ -217,18 +217,19 @@ the SRAM's typical-only model and are estimates.
    ============== =========== ============================= ===============================
    Stepping       core_clk    Power on the workload         Static drop, VDD / VSS
    ============== =========== ============================= ===============================
-   First          1.20 GHz    213.3 mW (run 007, sign-off)  2.52% / 1.93% (run 007,
-                                                            sign-off)
-   Second         1.25 GHz    217.5 mW (ECO rounds on run   2.62% / 2.01% (ECO rounds on
-                              007, sign-off)                run 007, sign-off)
+   First          1.20 GHz    214.8 mW (run 008, sign-off   1.85% / 1.97% (run 008, the
+                              power check)                  router's analysis)
+   Second         1.25 GHz    not measured on run 008       not measured on run 008
    ============== =========== ============================= ===============================
 
 The cells cause over 90% of the drop at the worst points, so the second
 stepping's drop was budgeted at about 7% above the first's (4% clock and
-at most 3% from upsized cells; the specification, section 9.2). The
-sign-off command measured it 4% above the first's on VDD. The worst VDD
-point of both lies at the west end of the spine, beside the command ports,
-at (47.4, 25.1) um.
+at most 3% from upsized cells; the specification, section 9.2). On the
+layouts of release 1.0 the sign-off command measured 2.52% / 1.93% for the
+first stepping and 4% more on VDD for the second. The worst VDD point of
+run 008 lies on the spine at (82.2, 24.6) um. The sign-off command's drop
+check has not yet run on run 008 or its rounds, which it reads about 0.2
+points above the router's analysis.
 
 10. Hand-off views
 ==================
