@@ -581,5 +581,17 @@ each round was proved equal to the RTL by the equivalence tool (``make
 eco-equivalence-N``), and the grid and macro check passed after each
 round.
 
-No sign-off run has been made on the rounds on run 008. The revision's
-sign-off figures in section 5 are those of the rounds on run 007.
+The sign-off command's slack and electrical checks alone (``signoff run
+signoff/refcount_tracker_eco.toml --only slack,electrical -j 4``, commit
+``41ba3b9``, 71 min) pass on the last round, with setup +8.7 ps and hold
++8.2 ps of the core clock at 800 ps:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 4241 s
+   PASS  slack        48 of 48 items passed, 4249 s
+   figures: period_ns=0.8 setup_slack_ns=0.008677 hold_slack_ns=0.008184
+
+No whole sign-off run has been made on the rounds on run 008, so the
+revision of the repaired RTL is not signed off. The revision's sign-off
+figures in section 5 are those of the rounds on run 007.
