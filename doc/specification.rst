@@ -1027,7 +1027,7 @@ table and described in *Reference-count tracker: verification*.
    resets         Each reset alone and together, at minimum length, in each
                   cycle of a register transfer, first access after release
    saturation     Counts taken to the limit by increments alone, outside
-                  the sign-off list (about a minute)
+                  the sign-off list (about two minutes)
    random         Random commands against the reference model
    ============== ===========================================================
 

@@ -183,7 +183,7 @@ The properties prove nothing while a port is always ready. The bench counts
 the edges at which each output port is valid and not ready and prints them
 in the run's summary. The backpressure and random runs drive every ready
 input at random rates and fail if a port has no such edge. In the runs of
-section 3 the random run with seed 1 held 4,016, 3,422 and 1,020 offers on
+section 3 the random run with seed 1 held 4,498, 3,634 and 164 offers on
 ``rsp0``, ``rsp1`` and ``free``.
 
 Each check was seen to fail on a copy of the RTL with one fault, built in
@@ -808,7 +808,7 @@ only this run checks that the address and data are held past that edge.
 ---------------
 
 This run is made by ``tb/run.sh`` and ``make bench`` only, because it takes
-about a minute. The hazards run of the sign-off list reaches the limit from
+about two minutes. The hazards run of the sign-off list reaches the limit from
 the memory image (section 2.3). A fingerprint is incremented on both ports
 in every cycle until its count reaches 2^20 - 1, and 100 cycles more, so
 that combined groups cross the limit. Every opcode must then answer PINNED (a lookup answers HIT) with count
