@@ -138,41 +138,112 @@ pass (1,962 instances, 1.32%, and 13.2% SLVT after round 3).
 3. Sign-off checks
 ==================
 
-The sign-off command's slack and electrical checks alone (``signoff run
-signoff/refcount_tracker.toml --only slack,electrical -j 4``, commit
-``bc193e1``, 74 min) pass on run 008:
+Both steppings went through the sign-off command's whole run on commit
+``534b77f``, with the work tree clean. The build folder held synthesis,
+run 008, the three rounds, both GDS files and both sets of views as
+``make`` builds them from committed files (``make gds picture views eco-gds
+views-eco picture-eco`` found every stage up to date just before). Each run
+wrote its figures into ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 4448 s
-           note: neither Liberty nor the SDC limits fanout
-   PASS  slack        48 of 48 items passed, 4454 s
-           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
-   figures: period_ns=0.8333 setup_slack_ns=0.011677 hold_slack_ns=0.010177
+   signoff run signoff/refcount_tracker.toml --record -j 7 --out build/signoff/full
+   signoff run signoff/refcount_tracker_eco.toml --record -j 7 --out build/signoff/eco
 
-Its slacks of the core clock in the functional mode are +11.7 ps of setup
-at the slow corner and +109.2 ps at the typical one, and +26.2 ps and
-+15.8 ps of hold there. The function checks (``--only
-lock,design,bench,coverage,mutants``, commit ``17b40c5``) pass with 29 of
-30 mutants and 18 of 20 in control logic caught and 100% of lines and
-branches covered, and the gate-level runs (``--only gatesim``, commit
-``fb0e745``) pass 24 of 24.
+The two runs went side by side, on CPUs 0 to 6 and 7 to 13, and took 4 h
+42 min (base) and 4 h 49 min (revision). The main process of one run held up
+to 25.9 GB, the machine's free memory fell to 0.8 GB in the first hour,
+and a swap file of 24 GB was added to the machine for these runs, of which
+up to 6 GB was used. The revision's processes were marked to be stopped
+first if memory ran out, and none was. The base's last lines:
 
-The power check alone (``--only power``, commit ``f3e78a2``) passes with
-214.8 mW on the workload (run 007: 213.3 mW). With its instance power, the
-router's drop analysis (``make grid-drop``) reads 12.9 mV (1.85%) on VDD and
-13.8 mV (1.97%) on VSS, both worst at a clock buffer of the spine at
-(82.2, 24.6) um, under the 2.80% that the base may have. On run 007 the
-sign-off command's ``ir`` check read about 0.2 points above this analysis.
-The map below uses the scale of the other runs' maps.
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 16162 s
+   PASS  crossings    6 of 6 items passed, 16280 s
+   PASS  routing      5 of 5 items passed, 16888 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 18 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refcount_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The revision's:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 16867 s
+   PASS  routing      5 of 5 items passed, 17300 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 50 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refcount_tracker_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The main figures of both runs are compared with release 1.0's in the next
+table.
+
+.. table:: Sign-off figures of the repaired RTL and of release 1.0
+
+   ============================== ============ ============ ============ ============
+   Figure                         Base,        Base, run    Revision,    Revision,
+                                  run 007      008          run 007      run 008
+   ============================== ============ ============ ============ ============
+   Setup, core clock (ps)         +12.8        +11.7        +6.7         +8.7
+   Hold, core clock (ps)          +6.2         +10.2        +3.5         +8.2
+   Power on the workload (mW)     213.3        214.8        217.5        219.4
+   Static drop, VDD               2.52%        1.77%        2.62%        1.84%
+   Static drop, VSS               1.93%        2.06%        2.01%        2.14%
+   Mutants caught, all / control  29 / 18      29 / 18      29 / 18      29 / 18
+   Lines and branches covered     100%, 100%   100%, 100%   100%, 100%   100%, 100%
+   ECO touches                    n/a          n/a          2,449        1,962
+   ============================== ============ ============ ============ ============
+
+The worst drop of the base lies on both rails at the clock buffer of the
+spine at (82.2, 24.6) um, 12.4 mV on VDD and 14.4 mV on VSS, under the
+2.80% that the base may have (*Reference-count tracker: specification*,
+section 9.2). Before the whole runs, the router's drop analysis (``make
+grid-drop``) with the instance power of the sign-off power check alone
+(``--only power``, commit ``f3e78a2``, 214.8 mW) had read 1.85% on VDD and
+1.97% on VSS at the same buffer, so the sign-off check reads 0.08 points
+under it on VDD and 0.09 over it on VSS. The router's map below uses the
+scale of the other runs' maps.
 
 .. image:: 008_drop_vdd.png
+
+The revision's worst points lie at the same buffer, 12.9 mV on VDD and
+15.0 mV on VSS. Its drop grew by 1.04 on both rails, within the 1.07 that
+the specification allows for the faster clock and the upsized cells.
+
+In both runs the bench covers 694 of 694 lines and 276 of 276 branches,
+and the mutant check leaves the three survivors 18, 104 and 107, which
+``make mutant-proofs`` proves to change no output. Each fault that an
+ordinary run plants is caught: in the base a credit counter that loses its
+reset (the bench stops with ``cmd0_ready is unknown``), and in the revision
+a layout with every cell at SLVT, a moved strap, a moved macro and moved
+cells, which the ECO checks fail.
+
+``make signoff-base`` and ``make signoff-eco`` were not run as targets,
+because they run without ``--record`` and the record check would then have
+compared with release 1.0's figures. Their own checks were run by ``make``
+one at a time on the same build while the two runs went on, on CPUs 11 to
+14, and all pass: ``check-floorplan``, ``check-flow`` (setup +8.61 ps,
+hold +8.39 ps), ``vt-mix`` (11.9%), ``scan-shift``, ``clock-report``,
+``reset-xcheck``, ``reset-crossing`` and ``mutant-proofs`` (the three
+survivors proved in 657 s) of the base, and ``eco-checks`` (1,962
+instances, 1.32%, 13.2% SLVT), ``scan-shift-eco`` and
+``eco-equivalence-1`` to ``-3`` of the revision.
 
 4. What failed or went unchecked
 ================================
 
-No whole sign-off run has been made on this layout, so the clock,
-constraint, routing, DRC, LVS and drop checks of the sign-off command have
-not run on it, and the design of the repaired RTL is not signed off. The
-drop above is the router's estimate.
-The trials' routed databases were not kept.
+Nothing failed. The sign-off command's notes say what its checks leave out,
+and they are those of release 1.0 (*Release 1.0: release runs of the
+sign-off command*, section 5): its ``rtl`` check rests 388 of 116,208
+compare points on 20,000 random cycles instead of a proof, the kit has no
+LVS deck and no antenna rules, the DRC deck ran on 237 of the die's 1,184
+windows, one set of RC rules serves the slow and the fast corner, the SRAM
+macro's timing and power are typical-only estimates, and the power leaves
+out glitches. The faults marked for a release were not planted, as the runs
+were made without ``--release``. The trials' routed databases were not
+kept.
