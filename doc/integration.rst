@@ -217,19 +217,16 @@ the SRAM's typical-only model and are estimates.
    ============== =========== ============================= ===============================
    Stepping       core_clk    Power on the workload         Static drop, VDD / VSS
    ============== =========== ============================= ===============================
-   First          1.20 GHz    214.8 mW (run 008, sign-off   1.85% / 1.97% (run 008, the
-                              power check)                  router's analysis)
-   Second         1.25 GHz    not measured on run 008       not measured on run 008
+   First          1.20 GHz    214.8 mW (run 008)            1.77% / 2.06% (run 008)
+   Second         1.25 GHz    219.4 mW (its ECO rounds)     1.84% / 2.14% (its ECO rounds)
    ============== =========== ============================= ===============================
 
 The cells cause over 90% of the drop at the worst points, so the second
 stepping's drop was budgeted at about 7% above the first's (4% clock and
-at most 3% from upsized cells; the specification, section 9.2). On the
-layouts of release 1.0 the sign-off command measured 2.52% / 1.93% for the
-first stepping and 4% more on VDD for the second. The worst VDD point of
-run 008 lies on the spine at (82.2, 24.6) um. The sign-off command's drop
-check has not yet run on run 008 or its rounds, which it reads about 0.2
-points above the router's analysis.
+at most 3% from upsized cells; the specification, section 9.2). Both
+steppings' figures are the sign-off command's, from its whole runs on
+commit ``534b77f``. The worst point of each rail lies at a clock buffer of
+the spine at (82.2, 24.6) um.
 
 10. Hand-off views
 ==================

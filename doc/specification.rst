@@ -899,8 +899,9 @@ sign-off command at 1.20 GHz. Run 007, the base of release 1.0, measures
 ``1b21405``). The revision, on the same grid at 1.25 GHz, measures 2.62%
 on VDD and 2.01% on VSS in its own recording run (commit ``2bb4e38``): the
 worst point is the base's, and its drop grew by 1.04, within the 1.07
-above. The drop of run 008, the base of the repaired RTL, and of its
-revision has not yet been measured.
+above. Run 008, the base of the repaired RTL, measures 1.77% on VDD and
+2.06% on VSS in its recording whole run (commit ``534b77f``), and its
+revision 1.84% and 2.14% in its own.
 
 9.3 Diagnosis and measured drop
 -------------------------------

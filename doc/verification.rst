@@ -924,10 +924,9 @@ section 1.4 requires.
 
 The sign-off command's gate-level check passed all twelve runs on the
 synthesized and the final netlist, each from three random starts and from
-all ones, in both configurations: the base (run ``rec_base``, 24 of 24
-items in 926 s) and the revision (run ``rec_eco``, 24 of 24 in 965 s), with
-the memory image, the draining bucket and the added error cases in the
-bench. In every netlist run the hazards run loaded the image into the
+all ones, in both configurations of the repaired RTL: the base (24 of 24
+items) and the revision (24 of 24), in the whole recording runs of commit
+``534b77f`` (*Run 008: base of the repaired RTL*, section 3). In every netlist run the hazards run loaded the image into the
 macros of the flattened netlist and gave the 108 HIT and 84 PINNED answers
 of the RTL, and the latency run the same longest latencies beside a
 draining bucket.
@@ -962,19 +961,19 @@ reported are given in the next table.
                                                               then missed
    ============================================ ============= ================================================
 
-The sign-off command's coverage check of 2026-12-26 (runs ``rec_base`` and
-``rec_eco``, the function checks of both configurations on commit
-``6d5b111``, with the memory image) passed with 100% of lines (666 of 666)
-and 100% of branches (260 of 260). The check of 2026-12-24 had left the saturation
-branches of the modify stage, which no run of the sign-off list reached
-then.
+The sign-off command's coverage check in the whole runs of commit
+``534b77f`` passed with 100% of lines (694 of 694) and 100% of branches
+(276 of 276) in both configurations. On the RTL before the repair (commit
+``6d5b111``) it had passed with 666 of 666 lines and 260 of 260 branches,
+and the check of 2026-12-24 had left the saturation branches of the modify
+stage, which no run of the sign-off list reached then.
 
-The latest mutant checks, of 2026-12-26 on the bench with the memory image,
-the draining bucket and the added error cases (runs ``rec_base`` and
-``rec_eco``, ``--only lock,design,bench,gatesim,coverage,mutants --record``
-of each configuration on commit ``6d5b111``), each caught 29 of the 30
-mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn
-in control logic, against 14, in about 1,225 s at 4 cores. One mutant
+The mutant checks of the whole runs of commit ``534b77f`` each caught 29 of
+the 30 mutants drawn over all modules, against a bar of 26, and 18 of the
+20 drawn in control logic, against 14, and left survivors 18, 104 and 107.
+On the RTL before the repair (runs ``rec_base`` and ``rec_eco``, ``--only
+lock,design,bench,gatesim,coverage,mutants --record`` of each configuration
+on commit ``6d5b111``) they had caught the same counts. One mutant
 of the first draw changed only a clock gate's test pin and was set aside
 and redrawn. The draw is the same as that of the earlier runs
 ``signoff_mut_v`` and ``mut_tb``, which caught 27 and 17, and 27 and 16,
