@@ -380,18 +380,32 @@ ERROR if the core domain is in reset.
 
 Without bank contention, a command accepted at edge 0 has its response valid
 from edge 8, so the receiver can take it at edge 8. A command meets no
-contention when its bank's queues and pipeline hold no other command or
-response, the response ports are ready and, for a decrement, the free port has
-taken the bank's free commands. Other banks' commands and waiting responses do
-not count, because the response of a command without contention is sent ahead
-of them. When the response ports alone are not ready, the response of a
-command that meets no other contention keeps its place ahead of the other
-banks' responses: it is offered next on the first response port that takes a
-response from edge 7 on, unless the response of another such command waits
-too, and such responses take turns among themselves. A bank retires one lookup
-per cycle and one update per two cycles, so the block sustains two commands
-per cycle, or BANKS / 2 if that is lower, while commands spread evenly over
-the banks and at most one count reaches zero per cycle.
+contention in its bank when it is the only command for its bank accepted at
+its edge, its bank's queues, pipeline and response buffer hold no other
+command or response, and, for a decrement, the free port has taken the bank's
+free commands. It meets no contention when, in addition, the response ports
+are ready at every edge from edge 0 to edge 7, and no response of another
+command that met no contention in its bank still waits from before edge 0.
+Other banks' commands and waiting responses do not count, because the
+responses of commands without contention in their banks are sent ahead of
+them.
+
+A take is an edge at which the block loads a response port, which it does
+whenever a response waits and a port is empty or its receiver takes the
+response that it holds. When the response ports are not ready, the response
+of a command without contention in its bank is still offered next on the
+first port that takes a response from edge 7 on, unless the response of
+another such command waits too, or BANKS / 2 + 1 takes in a row (4 for six
+banks) have loaded only such responses while another response waited. After
+such a run of takes, the next take picks its first response round-robin
+among the banks. While the ports take responses, the oldest response of each bank is
+therefore offered before more than 2 x BANKS x (BANKS / 2 + 2) - 1 other
+responses (59 for six banks), whatever the command traffic.
+
+A bank retires one lookup per cycle and one update per two cycles, so the
+block sustains two commands per cycle, or BANKS / 2 if that is lower, while
+commands spread evenly over the banks and at most one count reaches zero per
+cycle.
 
 Commands held in a bank's conflict queue delay the bank's other buckets
 through the record port that all of them share, and through the egress credits

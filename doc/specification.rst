@@ -195,6 +195,25 @@ The latency is 8 cycles against the bound of 9 in the interface, section 7.
 The spare cycle is held for one more transport stage, which placement may
 still call for on the bank input or response paths.
 
+Prompt responses alone could take every response that the ports accept while
+the ports are seldom ready and lone commands keep reaching the other banks.
+A counter therefore limits them. It counts the takes in a row at which only
+prompt responses left while another response stayed waiting, and after
+BANKS / 2 + 1 of them (4 for six banks) the next take picks its first response
+round-robin. The round-robin position moves past round-robin grants only, so
+each such grant comes closer to a waiting bank and reaches it within
+BANKS - 1 grants. This gives the bound of the interface, section 7, of
+2 x BANKS x (BANKS / 2 + 2) - 1 other responses.
+
+A lone command holds its bank from edge 1 to edge 6, so a bank sends at most
+one prompt response in 6 cycles. While both ports are ready, every take that
+counts loads two prompt responses, and BANKS / 2 + 1 such takes in a row would
+need more than BANKS banks. The counter can then reach its limit only with
+takes counted before the ports became ready, and the prompt response that it
+holds back leaves within a few cycles, since two prompt responses at each
+cycle come from different banks every time. The latency of 8 cycles holds
+while the ports stay ready and no prompt response waits from an earlier cycle.
+
 The credit loop of the egress buffer is shown in the next table. It sets
 the number of credits that a bank needs to return one response a cycle.
 

@@ -34,6 +34,8 @@ module response_egress
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int INDEX_BITS   = POINTER_BITS - 1;
   localparam int FILL_BITS    = $clog2(DEPTH + 1);
+  localparam int RUN_LIMIT    = BANKS / 2 + 1;
+  localparam int RUN_BITS     = $clog2(RUN_LIMIT + 1);
 
   logic [POINTER_BITS-1:0] write_pointer [BANKS];
   logic [POINTER_BITS-1:0] read_pointer  [BANKS];
@@ -52,7 +54,14 @@ module response_egress
   logic [BANKS-1:0]        first_grant;
   logic [BANKS-1:0]        second_grant;
   logic [BANKS-1:0]        second_source;
-  logic [BANKS-1:0]        last_grant;
+  logic [BANKS-1:0]        last_round_robin;
+  logic [RUN_BITS-1:0]     prompt_run;
+  logic                    round_robin_turn;
+  logic                    first_round_robin;
+  logic                    second_round_robin;
+  logic                    second_round_robin_taken;
+  logic                    round_robin_taken;
+  logic                    left_waiting;
   logic                    first_valid;
   logic                    second_valid;
   logic                    second_other_bank;
@@ -161,18 +170,24 @@ module response_egress
   // Pick
   // --------------------------------------------------------------------------
 
-  // Prompt responses first, then round-robin among the banks
-  assign prompt_waiting    = nonempty & prompt_head;
-  assign first_grant       = |prompt_waiting ? round_robin(prompt_waiting, priority_mask)
-                                             : round_robin(nonempty, priority_mask);
-  assign others            = nonempty & ~first_grant;
-  assign prompt_others     = others & prompt_head;
-  assign second_grant      = |prompt_others ? round_robin(prompt_others, priority_mask)
-                                            : round_robin(others, priority_mask);
-  assign second_other_bank = |others;
-  assign first_valid       = |nonempty;
-  assign second_valid      = second_other_bank | (|(first_grant & several));
-  assign second_source     = second_other_bank ? second_grant : first_grant;
+  // Prompt responses first, then round-robin among the banks. After
+  // RUN_LIMIT takes in a row of prompt responses alone, each leaving another
+  // response waiting, the first pick of the next take is round-robin, so that
+  // prompt responses cannot hold back a waiting response without bound.
+  assign round_robin_turn   = prompt_run == RUN_BITS'(RUN_LIMIT);
+  assign prompt_waiting     = nonempty & prompt_head;
+  assign first_round_robin  = round_robin_turn | ~|prompt_waiting;
+  assign first_grant        = first_round_robin ? round_robin(nonempty, priority_mask)
+                                                : round_robin(prompt_waiting, priority_mask);
+  assign others             = nonempty & ~first_grant;
+  assign prompt_others      = others & prompt_head;
+  assign second_round_robin = ~|prompt_others;
+  assign second_grant       = second_round_robin ? round_robin(others, priority_mask)
+                                                 : round_robin(prompt_others, priority_mask);
+  assign second_other_bank  = |others;
+  assign first_valid        = |nonempty;
+  assign second_valid       = second_other_bank | (|(first_grant & several));
+  assign second_source      = second_other_bank ? second_grant : first_grant;
 
   always_comb begin
     first_word  = '0;
@@ -203,14 +218,32 @@ module response_egress
     end
   end
 
-  // Round-robin priority moves past the last bank served
-  assign last_grant = take_second ? second_source : first_grant;
+  // The round-robin position moves past round-robin grants alone. Were it
+  // moved by prompt grants too, prompt responses could keep it from reaching
+  // a waiting bank.
+  assign second_round_robin_taken = take_second & second_other_bank & second_round_robin;
+  assign round_robin_taken        = first_round_robin | second_round_robin_taken;
+  assign last_round_robin         = second_round_robin_taken ? second_grant : first_grant;
+  assign left_waiting             = take_second ? |(others & ~second_grant) : |others;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
+    end else if (take_first && round_robin_taken) begin
+      priority_mask <= ~((last_round_robin << 1) - BANKS'(1));
+    end
+  end
+
+  // Takes in a row of prompt responses alone
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prompt_run <= '0;
     end else if (take_first) begin
-      priority_mask <= ~((last_grant << 1) - BANKS'(1));
+      if (round_robin_taken || !left_waiting) begin
+        prompt_run <= '0;
+      end else begin
+        prompt_run <= prompt_run + RUN_BITS'(1);
+      end
     end
   end
 
