@@ -48,12 +48,12 @@ workload = "test=workload +core_period_ns=0.8"
 start = "$base/6_final.def"
 keep  = ["ports", "logic", "pins", "pin_order", "outline"]
 
-# At most 3% of the base's 148,329 standard cells (run 008), taps and
+# At most 3% of the base's 148,792 standard cells (run 009), taps and
 # fillers aside, in all rounds together
 [[goal]]
 figure = "eco_touched_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 4449
+max    = 4463
 
 # ----------------------------------------------------------------------------
 # Faults of the revision's own checks
