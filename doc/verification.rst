@@ -309,8 +309,9 @@ it. The runs and what they cover are listed in the table below.
                             bank, pairs to different banks on one edge,
                             updates beside a bucket whose held commands
                             drain, commands to an idle bank beside traffic
-                            in all the others, and lone commands beside
-                            held response ports
+                            in all the others, lone commands beside held
+                            response ports, and a waiting response beside
+                            prompt responses
    ``+test=hazards``        Entries of the memory image taken to the count    Saturation,
                             limit, pairs on one fingerprint and on one bucket R5, R6,
                             at distances 0 to 5, combining groups, free       model cases
@@ -421,10 +422,11 @@ The RTL of commit ``d89f0e4`` fails this case. Of 175 commands to bank 0 it
 offered 104 at edge 8, 63 at edge 9 and 8 at edge 10, and of 174 to bank 5,
 104, 58 and 12.
 
-Last, a command that meets no contention other than the response ports is
-sent while both ports are held, to check that its response keeps its place
-(interface, section 7). Each case first inserts an entry into a fresh
-bucket of bank P and waits until every command is answered. With
+Then a command that meets no contention in its bank is sent while both
+response ports are held, to check that its response keeps its place, as it
+does unless the run of takes that loaded prompt responses alone has reached
+its limit (interface, section 7). Each case first inserts an entry into a
+fresh bucket of bank P and waits until every command is answered. With
 ``rsp0_ready`` and ``rsp1_ready`` low, lookups then go to two to five other
 banks, two to one bank on each edge, so that each of them meets contention
 in its own bank. Their responses fill both port registers and wait behind
@@ -462,6 +464,60 @@ decides. The RTL offered P's response next in every case.
 On the copy the run prints ``latency: 1 of 8 lone commands offered next on
 the port that took a response while both were held`` and ends with
 ``BENCH FAIL with 7 errors``. The case adds about 400 cycles to the run.
+
+Last, a response that waits in its bank's buffer is timed beside a stream of
+prompt responses (interface, section 7). The free port is always ready.
+Port 0 offers a lookup of an absent fingerprint whenever it has nothing
+offered. The lookup goes to the bank other than bank V that holds no command
+and was chosen least recently. A bank holds a command from the cycle in
+which the bench queues it until its response is first offered, when the
+response has left the bank's buffer. Each such lookup therefore enters an
+idle bank alone, and its response is prompt. At cycle 200 of the case,
+port 1 offers two lookups of bank V on consecutive edges. The second meets
+the first in its bank, so its response is not prompt. From edge 8 of the
+second lookup, the bench counts the responses newly offered on either port
+until that lookup's own response is offered. The case fails if more than 59
+other responses are offered before it, if it is not offered by cycle 3,000
+of the case, or if the two lookups of bank V were not accepted on
+consecutive edges. In the last case port 1 also offers lone lookups, to a
+bank other than the one that port 0 is using, so that two prompt responses
+can be taken at one edge and the second pick of the egress is exercised.
+
+The five cases are listed in the next table, with the number of other
+responses offered before the response of the second lookup and the cycles
+from its edge 8 to its offer. A response port that is ready one cycle in N
+is ready at cycles 0, N, 2N and so on of the case, or from cycle N / 2 when
+it is out of phase. The run prints these figures for each case.
+
+.. table:: Waiting response beside prompt responses
+
+   ==== ====== ======================= ======= ======================= ==============
+   Case Bank V Response ports ready    Lookups RTL of c8de3e9          RTL of 4d8d260
+                                       on port
+   ==== ====== ======================= ======= ======================= ==============
+   a    2      ``rsp0`` 1 cycle in 3,  0       Not offered, 930 others 8 others, 25
+               ``rsp1`` held                   in 2,790 cycles         cycles
+   b    5      Both 1 cycle in 6, out  0       Not offered, 930 others 8 others, 25
+               of phase                        in 2,790 cycles         cycles
+   c    0      Both 1 cycle in 10, out 0       Not offered, 558 others 10 others, 51
+               of phase                        in 2,790 cycles         cycles
+   d    3      ``rsp0`` 1 cycle in 12, 0       Not offered, 232 others 22 others, 271
+               ``rsp1`` held                   in 2,790 cycles         cycles
+   e    1      Both 1 cycle in 4, in   0 and 1 4 others, 11 cycles     4 others, 11
+               the same cycle                                          cycles
+   ==== ====== ======================= ======= ======================= ==============
+
+On the RTL of commit ``c8de3e9`` the run ends with ``BENCH FAIL with 4
+errors``, one for each of the first four cases. The last case passes there
+too. A bank gets its next lone lookup only once its response has been
+offered, and the new response reaches a port register 8 edges after that
+offer at the earliest. With takes every 4 cycles, each bank therefore gives
+a prompt response at every third take, and five banks give fewer than the
+two a take that would hold the waiting response back. A copy of the repaired
+RTL, built in the build folder and not kept, whose round-robin position also
+moves past prompt grants fails cases a, c and d in the same way. The five
+cases add about 1,600 cycles to the run on the repaired RTL of commit
+``4d8d260``.
 
 2.3 Hazards
 -----------

@@ -1016,6 +1016,8 @@ module refcount_tracker_tb;
     logic [3:0] opcodes [9];
     bit kept_place;
     int held_ports_passed;
+    bit offered_in_bound;
+    int waiting_passed;
     opcodes = '{OP_INSERT, OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_DECREMENT, OP_DECREMENT,
                 OP_DECREMENT, 4'd9};
 
@@ -1085,6 +1087,24 @@ module refcount_tracker_tb;
     end
     $display("latency: %0d of 8 lone commands offered next on the port that took a response while both were held",
              held_ports_passed);
+
+    // Waiting response beside prompt responses
+    waiting_response_case(2, 3, 0, 0, 0, 0, offered_in_bound);
+    if (offered_in_bound)
+      waiting_passed++;
+    waiting_response_case(5, 6, 0, 6, 3, 0, offered_in_bound);
+    if (offered_in_bound)
+      waiting_passed++;
+    waiting_response_case(0, 10, 0, 10, 5, 0, offered_in_bound);
+    if (offered_in_bound)
+      waiting_passed++;
+    waiting_response_case(3, 12, 0, 0, 0, 0, offered_in_bound);
+    if (offered_in_bound)
+      waiting_passed++;
+    waiting_response_case(1, 4, 0, 4, 0, 1, offered_in_bound);
+    if (offered_in_bound)
+      waiting_passed++;
+    $display("latency: %0d of 5 waiting responses offered within the bound beside prompt responses", waiting_passed);
   endtask
 
   // Distinct buckets of a bank whose four ways are all blank in the model
@@ -1379,6 +1399,150 @@ module refcount_tracker_tb;
 
     set_backpressure(100, 100);
     wait_quiet();
+  endtask
+
+  // True while a command to the bank is queued or offered, or has no response
+  // offered yet. A response offered on a port has left its bank.
+  function automatic bit bank_holds_unoffered(int bank);
+    foreach (board.issued[t])
+      if (model.bank_of(board.issued[t].fingerprint) == bank && !response_offered.exists(t))
+        return 1;
+    for (int p = 0; p < 2; p++) begin
+      if (presenting[p] && !accepted_last[p] && model.bank_of(presented[p].fingerprint) == bank)
+        return 1;
+      foreach (port_queue[p][i])
+        if (port_queue[p][i].valid && model.bank_of(port_queue[p][i].word.fingerprint) == bank)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  // Port 0, and with both_ports port 1 too, offers a lookup whenever it has
+  // nothing offered, to the least recently chosen idle bank other than the
+  // waiting bank, so that every such response is prompt. At cycle 200 port 1
+  // sends two lookups of the waiting bank on consecutive edges. The second
+  // meets the first in its bank, and its response must be offered before
+  // more than 2 x BANKS x (BANKS / 2 + 2) - 1 other responses are offered
+  // from its edge 8 on (interface, section 7). A period of 0 holds the
+  // response port not ready.
+  task automatic waiting_response_case(int waiting_bank, int period0, int phase0, int period1, int phase1,
+                                       bit both_ports, output bit offered_in_bound);
+    localparam int CASE_CYCLES = 3000;
+    localparam int SEND_CYCLE  = 200;
+    logic [FINGERPRINT_BITS-1:0] first_lookup;
+    logic [FINGERPRINT_BITS-1:0] second_lookup;
+    longint                      chosen_at [MAX_BANKS];
+    int                          periods [2];
+    int                          phases [2];
+    bit                          held [2];
+    bit                          new_offer [2];
+    bit                          sent;
+    bit                          offered;
+    int                          limit;
+    int                          others;
+    int                          second_tag;
+    int                          bank;
+    longint                      start;
+    longint                      first_edge;
+    longint                      second_edge;
+    longint                      offer_edge;
+    string                       receivers;
+
+    limit   = 2 * banks * (banks / 2 + 2) - 1;
+    periods = '{period0, period1};
+    phases  = '{phase0, phase1};
+    receivers = both_ports ? "lookups on both command ports" : "lookups on command port 0";
+    for (int p = 0; p < 2; p++)
+      if (periods[p] == 0)
+        receivers = {receivers, $sformatf(", rsp%0d held", p)};
+      else
+        receivers = {receivers, $sformatf(", rsp%0d ready 1 in %0d at phase %0d", p, periods[p], phases[p])};
+    first_lookup  = make_fingerprint(waiting_bank, below(256));
+    second_lookup = make_fingerprint(waiting_bank, below(256));
+    foreach (chosen_at[b])
+      chosen_at[b] = -1;
+    held       = '{0, 0};
+    sent       = 0;
+    offered    = 0;
+    others     = 0;
+    second_tag = -1;
+    first_edge  = -1;
+    second_edge = -1;
+    offer_edge  = -1;
+    wait_quiet();
+    settle_edge();
+    start = cycle;
+
+    while (!offered && cycle - start < CASE_CYCLES) begin
+      // Receivers for the next edge
+      for (int p = 0; p < 2; p++)
+        rsp_ready_percent[p] = periods[p] != 0 && (cycle + 1 - start) % periods[p] == phases[p] ? 100 : 0;
+      settle_edge();
+
+      // Offers at this edge
+      for (int p = 0; p < 2; p++) begin
+        new_offer[p] = sampled_rsp_valid[p] && !held[p];
+        held[p]      = sampled_rsp_valid[p] && !(p == 0 ? rsp0_ready : rsp1_ready);
+      end
+      if (second_tag >= 0 && cycle >= second_edge + 8) begin
+        for (int p = 0; p < 2; p++)
+          if (new_offer[p] && int'(sampled_rsp[p].tag) == second_tag) begin
+            offered    = 1;
+            offer_edge = cycle;
+          end
+        if (!offered)
+          for (int p = 0; p < 2; p++)
+            if (new_offer[p])
+              others++;
+      end
+
+      // Lookups of the waiting bank
+      if (accepted_last[1] && presented[1].fingerprint == first_lookup)
+        first_edge = cycle;
+      if (accepted_last[1] && presented[1].fingerprint == second_lookup) begin
+        second_edge = cycle;
+        second_tag  = int'(presented[1].tag);
+      end
+      if (!sent && cycle - start >= SEND_CYCLE && port_queue[1].size() == 0 && !(presenting[1] && !accepted_last[1])) begin
+        send(1, OP_LOOKUP, first_lookup);
+        send(1, OP_LOOKUP, second_lookup);
+        sent = 1;
+      end
+
+      // Lone lookups of idle banks
+      for (int p = 0; p < (both_ports ? 2 : 1); p++) begin
+        if (port_queue[p].size() != 0 || (presenting[p] && !accepted_last[p]))
+          continue;
+        bank = -1;
+        for (int b = 0; b < banks; b++)
+          if (b != waiting_bank && !bank_holds_unoffered(b) && (bank < 0 || chosen_at[b] < chosen_at[bank]))
+            bank = b;
+        if (bank >= 0) begin
+          send(p, OP_LOOKUP, make_fingerprint(bank, below(256)));
+          chosen_at[bank] = cycle;
+        end
+      end
+    end
+
+    for (int p = 0; p < 2; p++)
+      port_queue[p].delete();
+    set_backpressure(100, 100);
+    wait_quiet();
+    wait_cycles(24);
+
+    offered_in_bound = offered && others <= limit;
+    if (first_edge < 0 || second_edge != first_edge + 1)
+      fail($sformatf("waiting response case of bank %0d: lookups of the bank accepted at cycles %0d and %0d, not on consecutive edges",
+                     waiting_bank, first_edge - start, second_edge - start));
+    if (!offered)
+      fail($sformatf("waiting response case of bank %0d (%s): second lookup (tag %03h) not offered within %0d cycles (%0d after its edge 8) while %0d other responses were offered",
+                     waiting_bank, receivers, second_tag, CASE_CYCLES, start + CASE_CYCLES - second_edge - 8, others));
+    else if (others > limit)
+      fail($sformatf("waiting response case of bank %0d (%s): second lookup (tag %03h) offered after %0d other responses, beyond %0d",
+                     waiting_bank, receivers, second_tag, others, limit));
+    if (offered)
+      $display("latency: waiting response of bank %0d (%s): offered after %0d other responses, %0d cycles after edge 8",
+               waiting_bank, receivers, others, offer_edge - second_edge - 8);
   endtask
 
   // ==========================================================================
