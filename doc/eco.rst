@@ -15,10 +15,10 @@ of the 1.20 GHz base, which stay frozen. The revision is made by three
 timing ECO rounds on the routed database of the base, each a script in
 ``eco/`` that ``make eco`` runs in order. The base is taken from
 ``ECO_BASE`` (``build/flow`` by default) and the results are written to
-``ECO_DIR`` (``build/eco``), one folder for each round. The base is run 008,
-the layout of the repaired RTL, and the rounds on it are given in section 6.
-Sections 4 and 5 keep the rounds on runs 004 and 007, the base of release
-1.0, made with the same scripts.
+``ECO_DIR`` (``build/eco``), one folder for each round. The base is run 009,
+the layout of the RTL with the bounded prompt pick of the response egress,
+and the rounds on it are given in section 7. Sections 4 to 6 keep the rounds
+on runs 004, 007 and 008, the earlier bases, made with the same scripts.
 
 The setup uncertainty stays at 25 ps, and every port budget scales with the
 period, as the functional constraints take the period from
@@ -55,8 +55,8 @@ touch adds an SLVT cell.
    ============================================ =========
    Item                                         Cells
    ============================================ =========
-   Standard cells of the base, run 008          148,329
-   Budget, 3%                                   4,449
+   Standard cells of the base, run 009          148,792
+   Budget, 3%                                   4,463
    ============================================ =========
 
 2. Rounds
@@ -597,3 +597,49 @@ signoff/refcount_tracker_eco.toml --record -j 7``) gives SIGNOFF PASS,
 with setup +8.7 ps and hold +8.2 ps of the core clock at 800 ps,
 219.4 mW on the workload and a static drop of 1.84% on VDD and 2.14% on
 VSS (*Run 008: base of the repaired RTL*, section 3).
+
+7. Rounds on run 009
+====================
+
+Run 009 is the base of the RTL of commit ``4d8d260``, whose response egress
+bounds the prompt pick. The scripts of the rounds are those of commit
+``7a74b64``, unchanged, and ``make eco-gds`` ran them on it at 8 threads on
+commit ``4d8d260``. Timing is the flow's, on each round's own extracted
+wires.
+
+.. table:: Functional mode at 800 ps, run 009
+
+   ============ ============ ============ ============ ============
+   Layout       Setup, slow  TNS, slow    Hold, slow   Hold, fast
+   ============ ============ ============ ============ ============
+   Base         -22.67 ps    -1,550.2 ps  +30.51 ps    +6.54 ps
+   Round 1      +3.35 ps     0            +13.05 ps    +4.31 ps
+   Round 2      +9.96 ps     0            +13.05 ps    +4.31 ps
+   Round 3      +9.96 ps     0            +13.05 ps    +4.31 ps
+   ============ ============ ============ ============ ============
+
+In scan shift (10 ns) setup kept over 5.2 ns at both corners, and hold
+equalled the functional mode's at each corner (``make eco-timing``).
+
+Round 1 swapped 2,394 cells to SLVT, took 2 swaps back for hold and left
+no end late, with 3.35 ps of setup slack. Round 2 found 815 port registers
+at most 3.32% of the period (26.6 ps) from their clock's mean, made one
+clock buffer one flavour slower, which brought the worst end to +9.96 ps,
+and left the port registers at most 3.31% from the mean. One cell was
+placed and two nets routed again. Round 3 found no end under the hold
+margin of 4 ps (the worst, at the fast corner, has 4.31 ps) and changed
+nothing.
+
+.. table:: Touched instances, run 009
+
+   ======== ======= ======= ======== ====== ========= =====
+   Round    Added   Removed Resized  Moved  Vt swaps  Total
+   ======== ======= ======= ======== ====== ========= =====
+   Round 1  0       0       2,394    0      2,394     2,394
+   Round 2  0       0       2,395    0      2,394     2,395
+   Round 3  0       0       2,395    0      2,394     2,395
+   ======== ======= ======= ======== ====== ========= =====
+
+The budget is 4,463 instances (3% of the base's 148,792 standard cells),
+so 1.61% was used. The grid and macro check passed after each round.
+

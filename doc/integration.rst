@@ -364,13 +364,12 @@ both.
 
 Each ECO round is a script on the routed base, delivered with a note of what
 it changed (*Reference-count tracker: 1.25 GHz timing ECO*). The rounds on
-run 008 touched 1,962 instances: 1,958 threshold swaps, three clock buffers
-one flavour slower and one other resize, with no cell added, moved or
-removed, and no supply wire or macro changed. The rounds keep every register
-on a port path within 4.8% of the period (38.4 ps) of the port registers'
-mean clock arrival, from which the port budgets count, where the
-specification allows 5% (40 ps); the furthest is 34.8 ps from the mean in
-the flow's timing. The second stepping's netlist, Liberty and SPEF therefore
+run 009 touched 2,395 instances: 2,394 threshold swaps and one clock buffer
+one flavour slower, with no cell added, moved or removed, and no supply wire
+or macro changed. The rounds keep every register on a port path within 4.8%
+of the period (38.4 ps) of the port registers' mean clock arrival, from
+which the port budgets count, where the specification allows 5% (40 ps);
+the furthest is 26.5 ps from the mean in the flow's timing. The second stepping's netlist, Liberty and SPEF therefore
 differ from the first, while its LEF, pins and scan order do not, and the
 chip must be timed with the views of the stepping it is built for
 (``build/views/base/`` and ``build/views/eco/``). The second stepping meets

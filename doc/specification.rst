@@ -674,19 +674,19 @@ setup slack at 833.3 ps to its LVT twin. Those paths keep 67 ps at 800 ps,
 so none of them is a path of the revision. The ECO may touch at most 3% of
 the instances in all its rounds, so even if every touch adds an SLVT cell
 the revision stays below the limit, as the table below shows for the
-148,329 standard cells of run 008. The rounds on run 008 used 1,962
-instances, 1,958 of them threshold swaps.
+148,792 standard cells of run 009. The rounds on run 009 used 2,395
+instances, 2,394 of them threshold swaps.
 
 .. table:: SLVT budget
 
    ========================================== ======= =========
    Item                                       Share   Cells
    ========================================== ======= =========
-   Limit                                      28%     41,532
-   Base, run 008                              11.9%   17,620
-   ECO instances, at most                     3%      4,449
-   After the ECO if every touch adds SLVT     14.9%   22,069
-   Room left below the limit                  13.1%   19,463
+   Limit                                      28%     41,661
+   Base, run 009                              13.0%   19,374
+   ECO instances, at most                     3%      4,463
+   After the ECO if every touch adds SLVT     16.0%   23,837
+   Room left below the limit                  12.0%   17,824
    ========================================== ======= =========
 
 8. Size and floorplan
@@ -718,6 +718,8 @@ first placement. The response egress carries the 8-entry buffers of section
    Placed and routed, run 007                                               36,347       141,612
    Synthesized, run 008                                                     36,979       111,518
    Placed and routed, run 008                                               36,979       148,329
+   Synthesized, run 009                                                     36,982       112,673
+   Placed and routed, run 009                                               36,982       148,792
    ============================================= ====== ========== ======== ============ ========
 
 8.2 Area and core
@@ -812,26 +814,26 @@ outline is frozen.
 The measured cell area is a third above the estimate, mostly in repair,
 hold buffers and the clock tree, so the outline is larger than the
 estimate. The floorplan derives it from the synthesized cell area with the
-growth measured at placement, so it follows the RTL: run 008 of the
-repaired RTL has the outline in the next table, and run 007 of release 1.0
-had a die of 358.94 x 317.52 um. The tiles keep their size, and the growth
+growth measured at placement, so it follows the RTL: run 009 has the
+outline in the next table, run 008 had a die of 360.45 x 318.87 um, and run
+007 of release 1.0 one of 358.94 x 317.52 um. The tiles keep their size, and the growth
 goes to the west strip and the spine.
 
-.. table:: Outline of run 008
+.. table:: Outline of run 009
 
    ==================================== ============ ============
    Item                                 Width (um)   Height (um)
    ==================================== ============ ============
-   Die                                  360.45       318.87
-   Core                                 358.29       316.71
-   West strip                           37.53
+   Die                                  360.34       318.87
+   Core                                 358.18       316.71
+   West strip                           37.42
    Spine                                             47.56
    ==================================== ============ ============
 
-The core is 113,474 um2 with an aspect of 1.13, and the die 114,937 um2,
+The core is 113,440 um2 with an aspect of 1.13, and the die 114,902 um2,
 under the limit of 116,350 um2 that 66% of the routed area of run 004
-gives. Utilization is 65.9% after placement, which the floorplan check
-holds to 66%, and 67.3% on the routed database of run 008.
+gives. Utilization is 65.8% after placement, which the floorplan check
+holds to 66%, and 67.5% on the routed database of run 009.
 
 9. Power grid and IR drop
 =========================

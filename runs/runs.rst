@@ -39,6 +39,7 @@ decided something stands beside this table.
    026   ingress 35 ps, free egress 25 ps   GDS            +6.0      0          +5.7     not read   not read  not read   not run
    027   shorter ready check, 25 ps         GDS            -15.7     -0.02      +8.5     not read   not read  76,397     not run
    008   027, repair after recovery         GDS, sign-off  +8.6      0          +8.4     0          0         76,397     1.77/2.06%
+   009   008, bounded prompt pick           GDS            +10.6     0          +6.5     0          0         76,608     not run
    ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
