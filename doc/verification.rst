@@ -894,89 +894,106 @@ because a bank retires one update per two cycles.
 3. Results
 ==========
 
-The results on the repaired RTL of commit ``534b77f``, with the Verilator
-build of ``tb/run.sh`` and every run started from random flip-flop and memory
-contents, are given in the table below. All 15 runs pass, the two runs of the
-three-bank build (section 2.13) included. The seconds are the wall time of
-each run, one run at a time on one core, while the other cores of the machine
-were loaded. In the simulator (``make bench``, four threads on the same core)
-all 30 runs pass in 61 seconds, or 69 seconds with the builds. There the
-workload run gives 1,979 commands per 1,000 cycles and the hotspot run 1,412
-(1,041 with three banks).
+The results on the RTL of commit ``8754995``, whose response egress was
+changed at commit ``4d8d260``, with the Verilator build of ``tb/run.sh`` and
+every run started from random flip-flop and memory contents, are given in the
+table below. All 15 runs pass, the two runs of the three-bank build (section
+2.13) included. The seconds are the wall time of each run, one run at a time
+on one core, while the other 14 cores of the machine were loaded. In the
+simulator (``make bench``, four threads on the same core) all 30 runs pass in
+59 seconds, or 67 seconds with the builds. There the workload run gives 1,979
+commands per 1,000 cycles and the hotspot run 1,412 (1,041 with three banks),
+as on commit ``534b77f``.
 
 .. table:: Results on the RTL
 
    ======================== ====== ======= ========= ===================================================
    Run                      Result Seconds Cycles    Figures and notes
    ======================== ====== ======= ========= ===================================================
-   ``+test=workload``       pass   1.8     21,503    ``commands_per_kcycle 1977``, 1,353 frees in the
+   ``+test=workload``       pass   2.2     21,503    ``commands_per_kcycle 1977``, 1,353 frees in the
                                                      window
-   ``+test=latency``        pass   1.2     14,398    ``idle_latency_cycles 8``, offers after 8 cycles
+   ``+test=latency``        pass   1.6     15,987    ``idle_latency_cycles 8``, offers after 8 cycles
                                                      with every ready low; updates beside a draining
                                                      bucket answered after 10 cycles at most; 181 and
                                                      179 commands to idle banks 0 and 5, all offered
-                                                     at edge 8; 8 of 8 lone commands answered next
-   ``+test=hazards``        pass   1.8     23,433    108 HIT and 84 PINNED answers from the memory
+                                                     at edge 8; 8 of 8 lone commands answered next;
+                                                     5 of 5 waiting responses offered within the
+                                                     bound, after 4 to 22 other responses (limit 59)
+                                                     and 271 cycles at most
+   ``+test=hazards``        pass   2.3     23,433    108 HIT and 84 PINNED answers from the memory
    ``+memory_image=``                                image; neighbour of a hot fingerprint waited at
    ``saturated_entries``                             most 21 cycles
-   ``+test=hotspot``        pass   1.4     18,217    1,438 commands per 1,000 cycles with 30% on one
+   ``+test=hotspot``        pass   1.5     18,193    1,410 commands per 1,000 cycles with 30% on one
                                                      fingerprint; lookups to one bank 1,001,
                                                      increments of one fingerprint 1,001; 40 of 40
                                                      lookups of the waiting port accepted in each
                                                      case, longest wait 4 cycles
-   ``+test=errors``         pass   3.8     45,504    362 DATA_ERROR answers, counters exact
-   ``+test=backpressure``   pass   1.2     12,102    decrement storm 990 commands and 990 frees per
+   ``+test=errors``         pass   2.8     45,504    362 DATA_ERROR answers, counters exact
+   ``+test=backpressure``   pass   1.2     11,853    decrement storm 990 commands and 990 frees per
                                                      1,000 cycles; freeing burst 1,000 and 1,000, with
                                                      153 and 147 commands on ports 0 and 1; offers
-                                                     held 1,375, 935 and 3,507
-   ``+test=clear``          pass   0.5     5,136     two clears
-   ``+test=registers``      pass   1.0     11,287    longest wait 5 ``hclk`` cycles
-   ``+test=resets``         pass   1.3     14,557    a register write takes 7 ``hclk`` cycles
-   ``+test=random +seed=1`` pass   0.8     8,154     5,484 commands, one clear; offers held 4,498,
-                                                     3,634 and 164
-   ``+test=random +seed=2`` pass   0.8     8,202     3,725 commands, one clear; offers held 1,573,
-                                                     2,807 and 3,874
-   ``+test=registers``      pass   1.0     9,592     longest wait 7 ``hclk`` cycles, core clock at
+                                                     held 1,378, 929 and 3,271
+   ``+test=clear``          pass   0.6     5,136     two clears
+   ``+test=registers``      pass   1.1     11,287    longest wait 5 ``hclk`` cycles
+   ``+test=resets``         pass   1.0     14,566    a register write takes 7 ``hclk`` cycles
+   ``+test=random +seed=1`` pass   0.9     8,154     5,983 commands, one clear; offers held 3,946,
+                                                     3,590 and 1,016
+   ``+test=random +seed=2`` pass   0.6     8,220     3,758 commands, one clear; offers held 3,171,
+                                                     3,240 and 2,597
+   ``+test=registers``      pass   0.7     9,592     longest wait 7 ``hclk`` cycles, core clock at
    ``+core_period_ns=1.6``                           1.6 ns
-   ``+test=saturation``     pass   108.9   1,323,058 count 1,048,546 after 1,321,984 cycles, 0.79
+   ``+test=saturation``     pass   109.6   1,323,058 count 1,048,546 after 1,321,984 cycles, 0.79
                                                      increments a cycle; pinned after 1,322,117
                                                      cycles
-   ``+test=hotspot``        pass   0.6     14,476    1,054 commands per 1,000 cycles with 30% on one
+   ``+test=hotspot``        pass   0.7     14,476    1,054 commands per 1,000 cycles with 30% on one
    with three banks                                  fingerprint; lookups to one bank 1,001,
                                                      increments of one fingerprint 1,001; 40 of 40
                                                      lookups of the waiting port accepted in each
                                                      case, longest wait 4 cycles
-   ``+test=backpressure``   pass   0.4     10,070    decrement storm 976 commands and 976 frees per
+   ``+test=backpressure``   pass   0.5     10,085    decrement storm 976 commands and 976 frees per
    with three banks                                  1,000 cycles; freeing burst 1,003 and 1,000, with
                                                      151 and 150 commands on ports 0 and 1; offers
-                                                     held 1,391, 943 and 2,293
+                                                     held 1,369, 949 and 2,301
    ======================== ====== ======= ========= ===================================================
 
 The offers held are those of ``rsp0``, ``rsp1`` and ``free`` in that order.
 The freeing burst gives the commands accepted and the free commands taken per
 1,000 cycles, and the commands of each port over its 300 cycles. The twelve
-runs of the sign-off list take 16.6 seconds together, against the sign-off
-command's budget of 40 seconds. Before the repair they took 11.6 seconds,
-measured on four cores. The latency run is 4,751 cycles longer because of the
-cases of the idle bank and of the lone command. The workload, errors,
-backpressure, registers, resets and random runs take 1.5 to 2 times as long
-per cycle as they did then, and the others about as long. The handshake probe
-of every cycle took about a third of the time before the repair and was not
-timed again. The hotspot rate is set by the record port of the hot bank, as
-the specification (section 2.3) derives from the stall counters. The rate has
-no locked limit, with six banks or with three, so the run passes.
+runs of the sign-off list take 16.5 seconds together, against the sign-off
+command's budget of 40 seconds, and took 16.6 seconds on commit ``534b77f``.
+Before the repair they took 11.6 seconds, measured on four cores. Single runs
+differ from commit ``534b77f`` by up to a second either way at the same
+cycles (the errors run takes 2.8 seconds against 3.8, the hazards run 2.3
+against 1.8), so these differences come from the load on the machine. The
+handshake probe of every cycle took about a third of the time before the
+repair and was not timed again. The latency run is 1,589 cycles longer than
+on commit ``534b77f`` because of the five cases of a waiting response beside
+prompt responses (section 2.2). The bench is otherwise unchanged, so the
+other runs whose cycles changed, by 249 cycles at most, changed through the
+response egress alone. The hotspot rate is set by the record port of the hot
+bank, as the specification (section 2.3) derives from the stall counters.
+The rate has no locked limit, with six banks or with three, so the run
+passes.
 
-Some figures are worse than before the repair. The saturation run accepts 0.79
-increments a cycle, where the RTL before the repair took one a cycle, and it
-takes 108.9 seconds against 57.4. Port 1 is no longer held off, so its
-commands reach the hot bank as well, and half of them are
-insert-or-increments, which are not combined with the increments of port 0
-(specification, section 5.4). Increments alone of one fingerprint are still
-accepted at 1,001 per 1,000 cycles in the hotspot run. The random run with
-seed 2 accepted 3,725 commands against 4,812, and the random run with seed 1
-held 164 offers on ``free`` against 1,020. The cause of these two was not
-traced. Both runs pass, and each held offers on all three output ports, as
-section 1.4 requires.
+Some figures are worse than on commit ``534b77f`` or before the repair. The
+hotspot run accepts 1,410 commands per 1,000 cycles against 1,438 on commit
+``534b77f``, whose hotspot run was built again in the build folder for its
+stall counters and not kept. Over the window the conflict queue head of the
+hot bank waited 1,230 cycles against 1,653, so the hot increments were
+combined 1.30 to an update against 1.38 (11 groups of four against 35), and
+the record port, full in both (3,969 and 3,935 updates of 4,000), retired
+fewer commands. The saturation run accepts 0.79 increments a cycle, where
+the RTL before the repair took one a cycle, and it takes 109.6 seconds
+against 57.4. Port 1 is no longer held off, so its commands reach the hot
+bank as well, and half of them are insert-or-increments, which are not
+combined with the increments of port 0 (specification, section 5.4).
+Increments alone of one fingerprint are still accepted at 1,001 per 1,000
+cycles in the hotspot run. The random run with seed 2 accepted 3,758
+commands against 4,812 before the repair (3,725 on commit ``534b77f``), and
+the cause was not traced. The random run with seed 1 held 1,016 offers on
+``free``, against 164 on commit ``534b77f`` and 1,020 before the repair.
+Both runs pass, and each held offers on all three output ports, as section
+1.4 requires.
 
 The sign-off command's gate-level check passed all twelve runs on the
 synthesized and the final netlist, each from three random starts and from
