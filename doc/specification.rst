@@ -74,20 +74,21 @@ reaching zero per cycle. A hot fingerprint is combined in the conflict queue
 (section 5.4), which lets its bank retire up to four updates of it in one
 read-modify-write.
 
-With 30% of the commands incrementing one fingerprint, the block accepts 1,438
+With 30% of the commands incrementing one fingerprint, the block accepts 1,410
 commands per 1,000 cycles. The figure comes from the hotspot run
-(``+test=hotspot``, seed 1) of the Verilator build in ``tb/run.sh``, over its
-8,000-cycle window, and the causes below from that build's stall counters. The
-hot bank receives 0.3 + 0.7 / 6 = 0.417 of the commands, and its record port
-sets the rate. The bank issues an update in 98% of the slots that one update
-per two cycles allows, and retires 0.600 commands a cycle. The hot increments
-are combined only 1.38 to an update, because a conflict queue group issues as
+(``+test=hotspot``, seed 1) of the Verilator build in ``tb/run.sh`` on commit
+``8754995``, over its 8,000-cycle window, and the causes below from that
+build's stall counters. The hot bank receives 0.3 + 0.7 / 6 = 0.417 of the
+commands, and its record port sets the rate. The bank issues an update in 99%
+of the slots that one update per two cycles allows, and retires 0.588
+commands a cycle. The hot increments
+are combined only 1.30 to an update, because a conflict queue group issues as
 soon as the record port is free, and an increment that finds its fingerprint
 in flight and the port free issues alone through the bypass (rule 3 of section
 5.3). The other 30% of the bank's commands are updates of other fingerprints,
 one to an update. ``cmdN_ready`` does not depend on the command offered, so
 the hot bank's full input queue holds both ports for every bank, and the block
-rate is 0.600 / 0.417 = 1.44 commands a cycle. The other five banks stand
+rate is 0.588 / 0.417 = 1.41 commands a cycle. The other five banks stand
 empty in 77% to 82% of the cycles. The two ports take turns at the hot bank's
 last input-queue credit, so each is held about equally. Two commands a cycle
 would need 2.25 hot increments to an update.
@@ -101,18 +102,18 @@ far below its limit.
    ============================== ===================== ========= =========
    Resource                       Measured              Capacity  Limits
    ============================== ===================== ========= =========
-   Record port                    3,935 updates         4,000     yes
-   Combining                      3,500 hot increments  4 to an   through
-                                  in 2,534 updates      update    the port
-   Group limit of four            35 groups of four,    4         no
-                                  35 increments past a
+   Record port                    3,969 updates         4,000     yes
+   Combining                      3,383 hot increments  4 to an   through
+                                  in 2,594 updates      update    the port
+   Group limit of four            11 groups of four,    4         no
+                                  11 increments past a
                                   full group
-   Conflict queue depth           3 entries at most     8         no
-   Egress credits                 53 cycles of input    8 + 4     no
+   Conflict queue depth           2 entries at most     8         no
+   Egress credits                 24 cycles of input    8 + 4     no
                                   queue wait            a bank
    Command ports                  ``cmd1_ready`` low    8,000     follows
-                                  2,264 cycles,         cycles    the bank
-                                  ``cmd0_ready`` 2,231
+                                  2,368 cycles,         cycles    the bank
+                                  ``cmd0_ready`` 2,350
    ============================== ===================== ========= =========
 
 3. Units

@@ -183,7 +183,7 @@ The properties prove nothing while a port is always ready. The bench counts
 the edges at which each output port is valid and not ready and prints them
 in the run's summary. The backpressure and random runs drive every ready
 input at random rates and fail if a port has no such edge. In the runs of
-section 3 the random run with seed 1 held 4,498, 3,634 and 164 offers on
+section 3 the random run with seed 1 held 3,946, 3,590 and 1,016 offers on
 ``rsp0``, ``rsp1`` and ``free``.
 
 Each check was seen to fail on a copy of the RTL with one fault, built in
@@ -1112,7 +1112,7 @@ on a design of this size, so its check still counts them as survivors.
 A later mutant check, on the RTL whose response egress sends prompt
 responses first, left one more survivor in control logic. It holds the
 condition ``pop[b] != '0`` that clears ``prompt_head`` in
-``rtl/response_egress.sv`` (line 247) at 1, and is numbered 96 in that
+``rtl/response_egress.sv`` at 1, and is numbered 96 in that
 draw. The latency run's case of a lone command beside held response ports
 (section 2.2) catches it. The function checks of commit ``17b40c5``, with
 that case, caught 29 of 30 mutants and 18 of 20 in control logic, and left
