@@ -310,8 +310,9 @@ it. The runs and what they cover are listed in the table below.
                             updates beside a bucket whose held commands
                             drain, commands to an idle bank beside traffic
                             in all the others, lone commands beside held
-                            response ports, and a waiting response beside
-                            prompt responses
+                            response ports, a waiting response beside
+                            prompt responses, and the round-robin turn
+                            after a run of prompt responses
    ``+test=hazards``        Entries of the memory image taken to the count    Saturation,
                             limit, pairs on one fingerprint and on one bucket R5, R6,
                             at distances 0 to 5, combining groups, free       model cases
@@ -518,6 +519,64 @@ RTL, built in the build folder and not kept, whose round-robin position also
 moves past prompt grants fails cases a, c and d in the same way. The five
 cases add about 1,600 cycles to the run on the repaired RTL of commit
 ``4d8d260``.
+
+In those cases the round-robin position at the turn is not controlled, so a
+turn can go to another bank's prompt response, and a turn that comes late
+still meets the bound of 59. The round-robin turn is therefore also checked
+from a known position, once with each bank as bank V. With the response
+ports ready and nothing else in flight, two lookups of bank V - 1 (bank 5
+for bank 0) are sent on consecutive edges. The second finds no prompt
+response waiting and leaves by a round-robin grant, which sets the position
+just past bank V - 1 (specification, section 4). Once both are answered,
+``rsp1_ready`` is held low and port 1 sends two lookups of bank V on
+consecutive edges. Port 0 sends a lone lookup of another idle bank on the
+edge of the first and then one whenever it has nothing offered, chosen as in
+the cases above. ``rsp0_ready`` is high at edges 9, 12, 15 and so on of the
+second lookup of bank V.
+
+Both port registers stay empty until edge 6 of the second lookup. The take
+at that edge loads both ports with the prompt responses of the first lookup
+of bank V and of the first lone lookup, and leaves no response waiting. No
+earlier take therefore counts towards the turn. The second lookup's response
+is in its bank's buffer from edge 6, and the ports take nothing at edges 7
+and 8.
+After at most BANKS / 2 + 1 more takes (4 for six banks) that load prompt
+responses alone, the next take picks round-robin. Prompt grants do not move
+the position, so that pick goes to bank V. Takes counted before edge 6 could
+only bring the turn sooner, so the bound holds whatever the count at that
+edge. The case fails if more than BANKS / 2 + 1 takes after edge 6 load
+other responses before the second lookup's response, if that response is not
+offered within 300 cycles, or if the lookups or the first take did not come
+on the planned edges. A take counts once whether it loads one port or two.
+
+The take every third cycle is chosen for the faulty copy of mutant 95
+(section 3). That mutant inverts bit 1 at the output of the register
+``prompt_run``, and the register's hold path reads the inverted bit too, so
+bit 1 flips in every cycle without a take. With two such cycles between
+takes the flips cancel. From a stored zero the mutant then reads 2, 1, 0,
+3, 6, 5 and 4, and the turn comes after 6 takes instead of 4. The next table
+gives the takes counted before the waiting response, which were the same for
+every bank.
+
+.. table:: Round-robin turn from a known position
+
+   ================================================== =========== ==========================
+   RTL                                                Other takes Run ends with
+   ================================================== =========== ==========================
+   RTL of commit ``4d8d260``                          4           ``BENCH PASS``
+   Mutant 95, bit 1 inverted at every read of the     6           ``BENCH FAIL with 6 errors``
+   register, its hold path included
+   Mutant 95 with the hold path keeping the stored    6           ``BENCH FAIL with 6 errors``
+   value
+   Turn one take late (``RUN_LIMIT + 1`` in the       5           ``BENCH FAIL with 6 errors``
+   compare)
+   ================================================== =========== ==========================
+
+The RTL meets the bound with no take to spare, as the interface allows
+exactly BANKS / 2 + 1 such takes. The copies were built outside the
+repository, and on each of them the five cases of a waiting response still
+pass. The run prints ``latency: 6 of 6 round-robin turns went to the waiting
+bank`` on the RTL, and the six cases add about 250 cycles to the run.
 
 2.3 Hazards
 -----------
@@ -903,7 +962,11 @@ on one core, while the other 14 cores of the machine were loaded. In the
 simulator (``make bench``, four threads on the same core) all 30 runs pass in
 59 seconds, or 67 seconds with the builds. There the workload run gives 1,979
 commands per 1,000 cycles and the hotspot run 1,412 (1,041 with three banks),
-as on commit ``534b77f``.
+as on commit ``534b77f``. The case of the round-robin turn (section 2.2) was
+added after these runs. With it, the latency run takes 16,239 cycles and
+turns to the waiting bank after 4 other takes in all 6 cases, and all 15
+runs of ``tb/run.sh`` pass again, the twelve of the sign-off list in 10.8
+seconds together on a less loaded machine.
 
 .. table:: Results on the RTL
 
@@ -1117,6 +1180,17 @@ draw. The latency run's case of a lone command beside held response ports
 (section 2.2) catches it. The function checks of commit ``17b40c5``, with
 that case, caught 29 of 30 mutants and 18 of 20 in control logic, and left
 18, 104 and 107.
+
+The latest draw, in the whole runs of commit ``ad9133b``, leaves 18, 95, 105
+and 108. Mutants 105 and 108 are the earlier 104 and 107 (103 and 106 in the
+tables of this section). Mutant 95 inverts bit 1 of ``prompt_run`` in
+``rtl/response_egress.sv`` at the output of its register. From a stored
+zero the round-robin turn then comes two takes late. The five cases of a
+waiting response pass with it (29 other responses at most, in case a),
+because their turns can go to another bank's prompt response. The
+round-robin turn case of the latency run (section 2.2) catches it, and was
+seen to fail on a copy of the RTL with the mutant. The sign-off command's
+own mutant check has not yet been run with that case.
 
 3.1 Proofs of surviving mutants
 -------------------------------

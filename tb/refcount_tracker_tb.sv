@@ -1018,6 +1018,9 @@ module refcount_tracker_tb;
     int held_ports_passed;
     bit offered_in_bound;
     int waiting_passed;
+    int other_takes;
+    int turns_passed;
+    string turn_takes;
     opcodes = '{OP_INSERT, OP_LOOKUP, OP_INSERT, OP_INCREMENT, OP_DECREMENT, OP_DECREMENT, OP_DECREMENT,
                 OP_DECREMENT, 4'd9};
 
@@ -1105,6 +1108,18 @@ module refcount_tracker_tb;
     if (offered_in_bound)
       waiting_passed++;
     $display("latency: %0d of 5 waiting responses offered within the bound beside prompt responses", waiting_passed);
+
+    // Round-robin turn from a known position
+    turns_passed = 0;
+    turn_takes   = "";
+    for (int b = 0; b < banks; b++) begin
+      round_robin_turn_case(b, other_takes);
+      if (other_takes >= 0 && other_takes <= banks / 2 + 1)
+        turns_passed++;
+      turn_takes = {turn_takes, $sformatf(" %0d", other_takes)};
+    end
+    $display("latency: %0d of %0d round-robin turns went to the waiting bank, after%s other takes (banks 0 to %0d)",
+             turns_passed, banks, turn_takes, banks - 1);
   endtask
 
   // Distinct buckets of a bank whose four ways are all blank in the model
@@ -1543,6 +1558,132 @@ module refcount_tracker_tb;
     if (offered)
       $display("latency: waiting response of bank %0d (%s): offered after %0d other responses, %0d cycles after edge 8",
                waiting_bank, receivers, others, offer_edge - second_edge - 8);
+  endtask
+
+  // Two lookups of bank V - 1 on consecutive edges leave the round-robin
+  // position just past that bank, because the second leaves by a round-robin
+  // grant while no prompt response waits. Then port 1 sends two lookups of
+  // bank V on consecutive edges and port 0 lone lookups of the other banks
+  // from the first of these edges on, with rsp1 held and rsp0 ready at edges
+  // 9, 12, 15 and so on of the second lookup. The first take, at edge 6 of
+  // the second lookup, loads both ports with prompt responses and leaves
+  // nothing waiting, so no take before it counts towards the turn. The
+  // second lookup's response must then be offered after at most
+  // BANKS / 2 + 1 other takes, since the turn goes to bank V (interface,
+  // section 7). other_takes is -1 when it was not offered.
+  task automatic round_robin_turn_case(int waiting_bank, output int other_takes);
+    localparam int CASE_CYCLES = 300;
+    logic [FINGERPRINT_BITS-1:0] placing [2];
+    logic [FINGERPRINT_BITS-1:0] first_lookup;
+    logic [FINGERPRINT_BITS-1:0] second_lookup;
+    longint                      chosen_at [MAX_BANKS];
+    longint                      placing_edges [$];
+    longint                      first_offer [2];
+    bit                          held [2];
+    bit                          new_offer;
+    bit                          take;
+    bit                          offered;
+    int                          limit;
+    int                          second_tag;
+    int                          bank;
+    longint                      start;
+    longint                      first_edge;
+    longint                      second_edge;
+
+    limit       = banks / 2 + 1;
+    other_takes = 0;
+
+    // Round-robin position past bank V - 1
+    bank = (waiting_bank + banks - 1) % banks;
+    wait_quiet();
+    foreach (placing[i]) begin
+      placing[i] = make_fingerprint(bank, below(256));
+      send(0, OP_LOOKUP, placing[i]);
+    end
+    for (int i = 0; i < 20 && placing_edges.size() < 2; i++) begin
+      settle_edge();
+      if (accepted_last[0] && (presented[0].fingerprint == placing[0] || presented[0].fingerprint == placing[1]))
+        placing_edges.push_back(cycle);
+    end
+    wait_quiet();
+
+    // Lookups of bank V beside lone lookups
+    first_lookup  = make_fingerprint(waiting_bank, below(256));
+    second_lookup = make_fingerprint(waiting_bank, below(256));
+    foreach (chosen_at[b])
+      chosen_at[b] = -1;
+    held        = '{0, 0};
+    first_offer = '{-1, -1};
+    offered     = 0;
+    second_tag  = -1;
+    first_edge  = -1;
+    second_edge = -1;
+    set_backpressure(0, 100);
+    send(1, OP_LOOKUP, first_lookup);
+    send(1, OP_LOOKUP, second_lookup);
+    start = cycle;
+
+    while (!offered && cycle - start < CASE_CYCLES) begin
+      if (port_queue[0].size() == 0 && !(presenting[0] && !accepted_last[0])) begin
+        bank = -1;
+        for (int b = 0; b < banks; b++)
+          if (b != waiting_bank && !bank_holds_unoffered(b) && (bank < 0 || chosen_at[b] < chosen_at[bank]))
+            bank = b;
+        if (bank >= 0) begin
+          send(0, OP_LOOKUP, make_fingerprint(bank, below(256)));
+          chosen_at[bank] = cycle;
+        end
+      end
+      rsp_ready_percent[0] = second_edge >= 0 && cycle + 1 - second_edge >= 9
+                             && (cycle + 1 - second_edge) % 3 == 0 ? 100 : 0;
+      settle_edge();
+
+      // Takes, seen as new offers one edge later
+      take = 0;
+      for (int p = 0; p < 2; p++) begin
+        new_offer = sampled_rsp_valid[p] && !held[p];
+        held[p]   = sampled_rsp_valid[p] && !(p == 0 ? rsp0_ready : rsp1_ready);
+        if (!new_offer)
+          continue;
+        take = 1;
+        if (first_offer[p] < 0)
+          first_offer[p] = cycle;
+        if (second_tag >= 0 && int'(sampled_rsp[p].tag) == second_tag)
+          offered = 1;
+      end
+      if (take && !offered && second_edge >= 0 && cycle >= second_edge + 8)
+        other_takes++;
+
+      if (accepted_last[1] && presented[1].fingerprint == first_lookup)
+        first_edge = cycle;
+      if (accepted_last[1] && presented[1].fingerprint == second_lookup) begin
+        second_edge = cycle;
+        second_tag  = int'(presented[1].tag);
+      end
+    end
+
+    port_queue[0].delete();
+    set_backpressure(100, 100);
+    wait_quiet();
+
+    // The case holds only if the commands and the first take came as planned
+    if (placing_edges.size() != 2 || placing_edges[1] != placing_edges[0] + 1)
+      fail($sformatf("round-robin turn case of bank %0d: lookups of bank %0d not accepted on consecutive edges (%p)",
+                     waiting_bank, (waiting_bank + banks - 1) % banks, placing_edges));
+    if (first_edge < 0 || second_edge != first_edge + 1)
+      fail($sformatf("round-robin turn case of bank %0d: lookups of the bank accepted at cycles %0d and %0d, not on consecutive edges",
+                     waiting_bank, first_edge - start, second_edge - start));
+    else if (first_offer[0] != second_edge + 7 || first_offer[1] != second_edge + 7)
+      fail($sformatf("round-robin turn case of bank %0d: first offers at edges %0d and %0d of the second lookup, not both at edge 7",
+                     waiting_bank, first_offer[0] - second_edge, first_offer[1] - second_edge));
+    if (!offered) begin
+      fail($sformatf("round-robin turn case of bank %0d: second lookup (tag %03h) not offered within %0d cycles, after %0d other takes",
+                     waiting_bank, second_tag, CASE_CYCLES, other_takes));
+      other_takes = -1;
+    end else if (other_takes > limit) begin
+      fail($sformatf("round-robin turn case of bank %0d: second lookup (tag %03h) offered after %0d other takes from its edge 6, beyond %0d",
+                     waiting_bank, second_tag, other_takes, limit));
+    end
   endtask
 
   // ==========================================================================
