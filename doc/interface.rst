@@ -390,15 +390,14 @@ Other banks' commands and waiting responses do not count, because the
 responses of commands without contention in their banks are sent ahead of
 them.
 
-A take is an edge at which the block loads a response port, which it does
-whenever a response waits and a port is empty or its receiver takes the
-response that it holds. When the response ports are not ready, the response
-of a command without contention in its bank is still offered next on the
-first port that takes a response from edge 7 on, unless the response of
-another such command waits too, or BANKS / 2 + 1 takes in a row (4 for six
-banks) have loaded only such responses while another response waited. After
-such a run of takes, the next take picks its first response round-robin
-among the banks. While the ports take responses, the oldest response of each bank is
+A take is an edge at which the block loads one or both response ports with
+waiting responses. When the response ports are not ready, the response of a
+command without contention in its bank is still offered next on the first
+port that takes a response from edge 7 on, unless the response of another
+such command waits too, or BANKS / 2 + 1 takes in a row (4 for six banks)
+have loaded only such responses while another response waited. After such a
+run of takes, the next take picks its first response round-robin among the
+banks. While the ports take responses, the oldest response of each bank is
 therefore offered before more than 2 x BANKS x (BANKS / 2 + 2) - 1 other
 responses (59 for six banks), whatever the command traffic.
 
