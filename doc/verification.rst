@@ -1190,7 +1190,11 @@ waiting response pass with it (29 other responses at most, in case a),
 because their turns can go to another bank's prompt response. The
 round-robin turn case of the latency run (section 2.2) catches it, and was
 seen to fail on a copy of the RTL with the mutant. The sign-off command's
-own mutant check has not yet been run with that case.
+function checks on commit ``d7538ee`` (``--only
+lock,design,bench,coverage,mutants``) draw the same mutants and catch 95 in
+the latency run: 29 of 30 are caught, 18 of 20 in control logic, and 18,
+105 and 108 survive. The bench there covers 703 of 703 lines and 283 of 283
+branches.
 
 3.1 Proofs of surviving mutants
 -------------------------------
