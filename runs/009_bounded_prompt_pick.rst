@@ -92,3 +92,121 @@ placement, aspect 1.131, 671 pins on their edges, 9 chains of 4,612 or
 The ECO rounds on run 009 are recorded in *Reference-count tracker:
 1.25 GHz timing ECO*, section 7. They touch 2,395 instances (1.61%), and
 round 3 finds no end under its hold margin and changes nothing.
+
+3. Sign-off checks
+==================
+
+Both steppings went through the sign-off command's whole run on commit
+``ad9133b``, from a clean checkout of it whose build folder held synthesis,
+run 009, the three rounds, both GDS files and both sets of views as ``make``
+builds them from committed files (``make gds picture views eco-gds views-eco
+picture-eco`` found every layout stage up to date just before, and made the
+GDS merges, views and pictures again). Each run wrote its figures into
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/refcount_tracker.toml --record -j 7 --out build/signoff/full
+   signoff run signoff/refcount_tracker_eco.toml --record -j 7 --out build/signoff/eco
+
+The two runs went side by side, on CPUs 0 to 6 and 7 to 13, and took
+4 h 18 min (base) and 4 h 21 min (revision). A swap file of 24 GB was added
+to the machine for them, of which up to 10.4 GB was used while the
+function checks below ran beside them. The base's last lines:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 14957 s
+   PASS  routing      5 of 5 items passed, 15459 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 12 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refcount_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The revision's:
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 15086 s
+   PASS  routing      5 of 5 items passed, 15673 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 34 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refcount_tracker_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The main figures of both runs are compared with those of run 008 in the
+next table.
+
+.. table:: Sign-off figures of runs 008 and 009
+
+   ============================== ============ ============ ============ ============
+   Figure                         Base,        Base, run    Revision,    Revision,
+                                  run 008      009          run 008      run 009
+   ============================== ============ ============ ============ ============
+   Setup, core clock (ps)         +11.7        +15.9        +8.7         +9.6
+   Hold, core clock (ps)          +10.2        +7.7         +8.2         +3.7
+   Power on the workload (mW)     214.8        215.8        219.4        220.5
+   Static drop, VDD               1.77%        1.57%        1.84%        1.63%
+   Static drop, VSS               2.06%        2.18%        2.14%        2.21%
+   Mutants caught, all / control  29 / 18      29 / 17      29 / 18      29 / 17
+   Lines and branches covered     100%, 100%   100%, 100%   100%, 100%   100%, 100%
+   ECO touches                    n/a          n/a          1,962        2,395
+   ============================== ============ ============ ============ ============
+
+The worst VDD point of the base lies at a clock buffer of the spine's west
+end at (45.4, 26.2) um, 11.0 mV, and the worst VSS point at a clock buffer
+near the east edge at (325.2, 69.1) um, 15.3 mV, both under the 2.80% that
+the base may have (*Reference-count tracker: specification*, section 9.2).
+Run 008's worst points had lain at one clock buffer of the spine at (82.2,
+24.6) um on both rails. The revision's worst points are the base's, 11.4 mV
+on VDD and 15.5 mV on VSS, so its drop grew by 1.04 and 1.01, within the
+1.07 that the specification allows for the faster clock and the upsized
+cells.
+
+The mutant check of both runs catches 29 of 30 mutants and 17 of 20 in
+control logic. It leaves 18 (the single-error select of the SEC-DED
+correction), 105 and 108, which are the earlier 104 and 107 and which ``make
+mutant-proofs`` proves to change no output, and one new survivor, 95, which
+inverts bit 1 of the prompt pick's counter, so that the round-robin turn
+comes after 6 takes instead of 4. The five cases of a waiting response pass
+with it, because a turn may go to another bank's prompt response. The case
+of the round-robin turn from a known position (commit ``d7538ee``,
+*Verification*, section 2.2) fails on a copy of the RTL with the mutant. The
+``rtl`` check rests 396 of 116,217 compare points on random cycles.
+
+The project's own checks of both steppings were run by ``make``, one at a
+time on CPU 14, from the same checkout and build while the two runs went
+on, and all pass: ``check-floorplan``, ``check-flow`` (setup +10.63 ps, hold
++6.54 ps), ``vt-mix`` (13.0%), ``scan-shift``, ``clock-report``,
+``equivalence`` of the final netlist, ``reset-xcheck``, ``reset-crossing``
+and ``mutant-proofs`` (647 s) of the base, and ``eco-checks`` (2,395
+instances, 1.61%, 14.6% SLVT), ``scan-shift-eco`` and ``eco-equivalence-1``
+to ``-3`` of the revision. At the slow corner the core clock reaches its
+36,913 registers from 451.0 to 506.5 ps (skew 55.5 ps) and its 36 macros
+from 411.6 to 437.7 ps, with the largest slew on the tree 93.9 ps.
+
+4. What failed or went unchecked
+================================
+
+Nothing failed. The whole runs ran on commit ``ad9133b``, before the
+testbench gained the five cases of a waiting response (commit ``8754995``)
+and the case of mutant 95, so their bench, gate-level, coverage and mutant
+checks ran without them, and still covered 703 of 703 lines and 283 of 283
+branches. A first run of the sign-off command's function checks on commit
+``8754995`` beside the whole runs was stopped after 30 minutes, when the
+machine's free memory fell to 3 GB. The function checks alone on commit
+``d7538ee`` (``signoff run signoff/refcount_tracker.toml --only
+lock,design,bench,coverage,mutants -j 1``, one core, 32 min) then passed
+with the new cases: 703 of 703 lines, 283 of 283 branches, 29 of 30 mutants
+and 18 of 20 in control logic, with 95 caught by the latency run. Their
+gate-level runs were not made with the new cases. ``bash .ci/run`` from a
+clean clone of commit ``bd15a86`` passed all 16 steps in 79 minutes on one
+core at low priority beside the whole runs. The revision's worst hold slack in
+the sign-off, +3.7 ps, is 0.6 ps under the flow's +4.31 ps
+and so under the 4 ps margin of round 3, which judges hold by the flow's
+timing and therefore changed nothing. The sign-off command's notes of what
+its checks leave out are those of release 1.0 (*Release 1.0: release runs of
+the sign-off command*, section 5). The faults marked for a release were not
+planted, as the runs were made without ``--release``.

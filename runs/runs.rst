@@ -39,7 +39,7 @@ decided something stands beside this table.
    026   ingress 35 ps, free egress 25 ps   GDS            +6.0      0          +5.7     not read   not read  not read   not run
    027   shorter ready check, 25 ps         GDS            -15.7     -0.02      +8.5     not read   not read  76,397     not run
    008   027, repair after recovery         GDS, sign-off  +8.6      0          +8.4     0          0         76,397     1.77/2.06%
-   009   008, bounded prompt pick           GDS            +10.6     0          +6.5     0          0         76,608     not run
+   009   008, bounded prompt pick           GDS, sign-off  +10.6     0          +6.5     0          0         76,608     1.57/2.18%
    ===== ================================== ============== ========= ========== ======== ========== ========= ========== ==============
 
 (e) is the synthesis estimate before any repair, (g) the figure at global
@@ -65,11 +65,12 @@ ECO rounds within port skew*.
 
 ``runs/signoff.csv`` is written by the sign-off command's recording runs
 (``signoff run CONFIGURATION --record``). Its ``refcount_tracker`` rows are
-those of run 008's whole run on commit ``534b77f``, and its
+those of run 009's whole run on commit ``ad9133b``, and its
 ``refcount_tracker_eco`` rows those of the revision's whole run on the same
-commit, both of which gave SIGNOFF PASS (*Run 008: base of the repaired
-RTL*, section 3). Release 1.0's rows, of run 007 and its revision, are in
-that file's history at commit ``238cb9d``.
+commit, both of which gave SIGNOFF PASS (*Run 009: base with the bounded
+prompt pick*, section 3). The rows of run 008 and its revision are in that
+file's history at commit ``c8de3e9``, and release 1.0's, of run 007 and its
+revision, at commit ``238cb9d``.
 
 The release runs of the sign-off command (``--release``) are recorded in
 *Release 1.0: release runs of the sign-off command*: the base's, on commit
