@@ -641,5 +641,14 @@ nothing.
    ======== ======= ======= ======== ====== ========= =====
 
 The budget is 4,463 instances (3% of the base's 148,792 standard cells),
-so 1.61% was used. The grid and macro check passed after each round.
+so 1.61% was used, and the revision has 14.6% SLVT cells. The netlist of
+each round was proved equal to the RTL by the equivalence tool (``make
+eco-equivalence-N``), and the grid and macro check passed after each
+round.
+
+The revision's whole sign-off run on commit ``ad9133b`` (``signoff run
+signoff/refcount_tracker_eco.toml --record -j 7``) gives SIGNOFF PASS,
+with setup +9.6 ps and hold +3.7 ps of the core clock at 800 ps,
+220.5 mW on the workload and a static drop of 1.63% on VDD and 2.21% on
+VSS (*Run 009: base with the bounded prompt pick*, section 3).
 

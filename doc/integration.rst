@@ -217,16 +217,17 @@ the SRAM's typical-only model and are estimates.
    ============== =========== ============================= ===============================
    Stepping       core_clk    Power on the workload         Static drop, VDD / VSS
    ============== =========== ============================= ===============================
-   First          1.20 GHz    214.8 mW (run 008)            1.77% / 2.06% (run 008)
-   Second         1.25 GHz    219.4 mW (its ECO rounds)     1.84% / 2.14% (its ECO rounds)
+   First          1.20 GHz    215.8 mW (run 009)            1.57% / 2.18% (run 009)
+   Second         1.25 GHz    220.5 mW (its ECO rounds)     1.63% / 2.21% (its ECO rounds)
    ============== =========== ============================= ===============================
 
 The cells cause over 90% of the drop at the worst points, so the second
 stepping's drop was budgeted at about 7% above the first's (4% clock and
 at most 3% from upsized cells; the specification, section 9.2). Both
 steppings' figures are the sign-off command's, from its whole runs on
-commit ``534b77f``. The worst point of each rail lies at a clock buffer of
-the spine at (82.2, 24.6) um.
+commit ``ad9133b``. In both, the worst VDD point lies at a clock buffer of
+the spine's west end at (45.4, 26.2) um, and the worst VSS point at a clock
+buffer at (325.2, 69.1) um, near the east edge.
 
 10. Hand-off views
 ==================

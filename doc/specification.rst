@@ -923,7 +923,9 @@ on VDD and 2.01% on VSS in its own recording run (commit ``2bb4e38``): the
 worst point is the base's, and its drop grew by 1.04, within the 1.07
 above. Run 008, the base of the repaired RTL, measures 1.77% on VDD and
 2.06% on VSS in its recording whole run (commit ``534b77f``), and its
-revision 1.84% and 2.14% in its own.
+revision 1.84% and 2.14% in its own. Run 009, the current base, measures
+1.57% on VDD and 2.18% on VSS in its recording whole run (commit
+``ad9133b``), and its revision 1.63% and 2.21% in its own.
 
 9.3 Diagnosis and measured drop
 -------------------------------
