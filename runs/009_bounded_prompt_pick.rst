@@ -91,7 +91,11 @@ placement, aspect 1.131, 671 pins on their edges, 9 chains of 4,612 or
 
 The ECO rounds on run 009 are recorded in *Reference-count tracker:
 1.25 GHz timing ECO*, section 7. They touch 2,395 instances (1.61%), and
-round 3 finds no end under its hold margin and changes nothing.
+round 3 finds no end under its hold margin and changes nothing. The picture
+of the revision below (``make picture-eco``) marks the cells that the rounds
+changed.
+
+.. image:: 009_revision_eco.png
 
 3. Sign-off checks
 ==================
